@@ -1,0 +1,624 @@
+dingo-cpr specification
+=======================
+
+dingo-cpr recovers the carrier of one polarization of 16-QAM upstream bursts
+by blind phase search. It takes eight equalized symbols in every cycle of the
+1.125 GHz core clock, which is the 9 GBd symbol rate over eight, and gives
+eight derotated symbols in every cycle to the soft demapper. Each burst is
+held for 256 cycles in an SRAM buffer while its QPSK preamble is analyzed.
+The frequency and the starting phase found in the preamble seed a phase
+accumulator, and ``NUM_TILES`` identical tiles (N, 16 in this design) then
+try N test phases on every symbol at once. For each symbol the tile with the
+smallest windowed squared distance wins, and its rotated symbol, corrected by
+whole quarter turns, leaves on the east edge.
+
+The block is hardened on ASAP7 at 1.125 GHz at the SS corner (0.63 V,
+100 C). It has two levels: the tile ``phase_tile``, one hard macro placed N
+times, and the top ``dingo_cpr``, which holds the rest of the logic and the
+four SRAMs. Ports and registers are specified in the interface document
+(dingo-cpr interface). This document gives the function bit for bit, the
+pipeline, the clocks and resets, and the physical plan.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - function
+   * - input stage
+     - top, west
+     - registers ``eq_*`` and applies the burst rules
+   * - preamble capture
+     - top, west
+     - holds the 16 preamble words (128 symbols) of the current burst
+   * - frequency estimator
+     - top, west
+     - known-data removal, lag-1 differential sum, serial CORDIC, second
+       pass with the frequency removed, seed split
+   * - burst buffer
+     - top, centre
+     - four ``fakeram_256x64`` in two banks of 128 bits, fixed delay of 256
+       cycles
+   * - burst descriptors
+     - top, centre
+     - start and end time and fault state of each burst in flight
+   * - phase accumulator
+     - top, centre
+     - phase of each of the eight symbols of a word, 20 bits of a turn
+   * - broadcast
+     - top, centre
+     - registers symbols, phases, framing and flush once and fans them out
+       to all tiles
+   * - test-phase tile
+     - tile
+     - adds its test phase, rotates, rounds and saturates, forms the squared
+       distance to the nearest 16-QAM point, sums it over a centred
+       32-symbol window
+   * - phase selection
+     - top, spine
+     - minimum of {metric, index} over the tiles in four compare-select
+       levels
+   * - unwrap
+     - top, east
+     - quadrant counter and quarter-turn rotation
+   * - output stage
+     - top, east
+     - registers ``dm_*`` next to the pins
+   * - register file
+     - top, north
+     - AXI4-Lite slave on ``axi_clk``, burst parameters and status counters
+
+Cycles are counted in core clock edges. A word sampled from ``eq_*`` at edge
+k moves through the block as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register loaded
+   * - k
+     - input register
+   * - k + 1
+     - SRAM write (bank and address below)
+   * - k + 256
+     - SRAM output register (read issued in the cycle before)
+   * - k + 257
+     - buffer read register (bank select)
+   * - k + 258
+     - broadcast register, driving the ``bc_*`` pins of every tile
+   * - k + 259
+     - tile input register
+   * - k + 267
+     - tile output register (``TILE_DEPTH`` = 8 after the input register)
+   * - k + 268
+     - selection level 1, the two tiles of a column
+   * - k + 269
+     - selection level 2, column pairs
+   * - k + 270
+     - selection level 3, column quads
+   * - k + 271
+     - selection level 4, final
+   * - k + 272
+     - unwrap register
+   * - k + 273
+     - output register, driving ``dm_*``
+
+A word sampled at edge k therefore appears on ``dm_*`` after edge k + 273,
+and the demapper samples it at edge k + 274. From a tile's output register
+to the ``dm_*`` port there are six register stages (``SELECT_DEPTH``), two
+fewer than the limit of eight, so that two registers remain available for
+the longest wires.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - input symbol
+     - 8-bit two's complement I and Q. Symbol j of a word is in bits
+       [8j+7:8j], j = 0 earliest. The 16-QAM grid is expected at +-32 and
+       +-96.
+   * - burst symbol index
+     - n = 8w + j for symbol j of word w of a burst, w = 0 at ``eq_start``
+   * - frequency F
+     - 20-bit two's complement fraction of a turn per symbol
+   * - phase
+     - 20-bit unsigned fraction of a turn in the accumulator, 12 bits
+       (the upper ones) on ``bc_phase``
+   * - coefficients
+     - 10-bit two's complement, 256 for 1.0
+   * - rotated symbol
+     - 6-bit two's complement I and Q, grid +-8 and +-24
+   * - distance
+     - 6 bits unsigned, saturating at 63
+   * - window sum
+     - 11 bits unsigned in the tile
+   * - metric
+     - 9 bits unsigned, the window sum with its two LSBs dropped
+   * - output symbol
+     - 6-bit two's complement I and Q, same grid as the rotated symbol
+
+Integer division by a power of two below is an arithmetic shift, which
+rounds toward minus infinity. ``mod`` gives a result in [0, m).
+
+Sine table
+~~~~~~~~~~
+
+For o = 0 to 256, T(o) = round(256 sin(pi o / 512)); no value lies near a
+tie. For a 10-bit angle a with quadrant h = a >> 8 and offset o = a mod 256,
+the coefficients are
+
+.. list-table::
+   :header-rows: 1
+
+   * - h
+     - C(a)
+     - S(a)
+   * - 0
+     - T(256 - o)
+     - T(o)
+   * - 1
+     - -T(o)
+     - T(256 - o)
+   * - 2
+     - -T(256 - o)
+     - -T(o)
+   * - 3
+     - T(o)
+     - -T(256 - o)
+
+so that C(a) = round(256 cos(2 pi a / 1024)) and S(a) = round(256 sin(2 pi
+a / 1024)). Both the tiles and the estimator use this table.
+
+Rotation
+~~~~~~~~
+
+A symbol (I, Q) is rotated by minus an angle a (10 bits of a turn) as
+
+   X = I C(a) + Q S(a),  Y = Q C(a) - I S(a)
+
+and in the tile the result is rounded half up and saturated:
+r_I = sat6((X + 512) >> 10), r_Q = sat6((Y + 512) >> 10), where sat6 clamps
+to [-32, 31]. An input at the +-32 and +-96 grid lands on +-8 and +-24.
+
+Test phases
+~~~~~~~~~~~
+
+Tile k (``tile_index`` = k, 0 to N-1) adds the test phase
+t_k = round((k - N/2) 1024 / N) mod 4096 to the 12-bit broadcast phase of
+each symbol. For N = 16 this is (k - 8) 64, so index N/2 means no residual
+and the test phases cover -45 to +39.4 degrees. For N = 12 and 14 the
+products are never halfway, so the rounding needs no tie rule.
+
+The tile's angle for symbol j is alpha = (``bc_phase[12j+11:12j]`` + t_k)
+mod 4096, and the table index is a = alpha >> 2.
+
+Distance and window
+~~~~~~~~~~~~~~~~~~~
+
+Each rotated component x (6 bits) is sliced to the nearest grid point
+16 floor(x / 16) + 8, which is one of -24, -8, 8 and 24. The error
+e = x - 16 floor(x / 16) - 8 lies in [-8, 7] and is the 4-bit two's
+complement number {not x[3], x[2:0]}. The distance is
+d = min(e_I^2 + e_Q^2, 63).
+
+The window of symbol n is centred: W(n) is the sum of d(m) for m from n - 16
+to n + 15 (32 symbols), where d(m) counts as zero unless symbol m belongs to
+the same window segment as symbol n. The metric is M(n) = W(n) >> 2.
+
+A window segment is a run of broadcast words that begins with ``bc_start``
+and ends with ``bc_end``, all with ``bc_valid`` high. The top sends each
+burst as two segments: the preamble (words 0 to 15) and the payload (word 16
+to the last). Preamble distances therefore never enter a payload window,
+and the QPSK preamble, whose amplitude the block does not know, cannot pull
+the phase search of the payload.
+
+A tile's outputs for a word with ``bc_valid`` low are not defined, and the
+top never uses them.
+
+Phase selection
+~~~~~~~~~~~~~~~
+
+For each symbol the key {M, k} (metric in the upper 9 bits, tile index in
+the lower 4) is compared over all tiles, and the smallest key wins. A tie of
+metrics therefore goes to the lower tile index in any order of the tree, so
+the tree can follow the floorplan. The winner carries its rotated symbol
+(r_I, r_Q) and its index k.
+
+Unwrap
+~~~~~~
+
+The unwrap holds a quadrant q (2 bits) for the burst. For each symbol n, in
+order, with winning index k_n:
+
+- At the first word of a burst, q is set to the burst's starting quadrant
+  q0 (below).
+- In the preamble (n < 128), q stays at q0 and no step is counted.
+- In the payload, the step is s = k_n - k_prev, with k_prev = N/2 for the
+  first payload symbol (n = 128) and k_(n-1) after it. If s < -N/2, q
+  becomes q + 1 mod 4; if s > N/2, q becomes q - 1 mod 4; otherwise it
+  keeps its value. The symbol uses the updated q.
+
+The output symbol is the winner's rotated symbol turned by -q quarter
+turns: (r_I, r_Q) for q = 0, (r_Q, -r_I) for 1, (-r_I, -r_Q) for 2 and
+(-r_Q, r_I) for 3. Negation saturates, so -(-32) gives 31.
+
+Frequency estimator
+-------------------
+
+The estimator works on the 128 preamble symbols y_n of a burst, n = 0 to
+127, from the preamble capture.
+
+Known-data removal
+~~~~~~~~~~~~~~~~~~
+
+The preamble pattern is 256 bits, b_0 to b_255, from the registers
+``PREAMBLE0`` to ``PREAMBLE7`` latched at the burst start (bit i is bit
+i mod 32 of register i / 32). Symbol n is p_n = (pI, pQ) with
+pI = 1 - 2 b_(2n) and pQ = 1 - 2 b_(2n+1). Its removal gives
+
+   zI_n = pI yI_n + pQ yQ_n,  zQ_n = pI yQ_n - pQ yI_n
+
+which is y_n times the conjugate of p_n, 10 bits with a sign.
+
+First pass
+~~~~~~~~~~
+
+One lag-1 differential product is formed per cycle and summed:
+
+   DI = sum over n = 1..127 of (zI_n zI_(n-1) + zQ_n zQ_(n-1))
+
+   DQ = sum over n = 1..127 of (zQ_n zI_(n-1) - zI_n zQ_(n-1))
+
+and the frequency is F = V(DI, DQ), the CORDIC angle below, read as a
+20-bit two's complement number. With ``CTRL.BYPASS`` set at the burst start,
+the first pass is skipped and F is ``FIXED_FREQ`` as latched then.
+
+Second pass
+~~~~~~~~~~~
+
+With the frequency removed, the preamble gives the phase of its first
+symbol. For each n the angle b_n = ((n F) mod 2^20) >> 10 is looked up, and
+
+   SI = sum over n = 0..127 of (zI_n C(b_n) + zQ_n S(b_n))
+
+   SQ = sum over n = 0..127 of (zQ_n C(b_n) - zI_n S(b_n))
+
+are summed without rounding. The phase is theta = V(SI, SQ), 20 bits
+unsigned. This pass runs at four symbols per cycle (32 cycles), so that it
+fits the cycle budget.
+
+CORDIC angle
+~~~~~~~~~~~~
+
+V(X0, Y0) of two integers is computed in vectoring mode, one iteration per
+cycle, on 32-bit two's complement values:
+
+1. If X0 < 0, then X = -X0, Y = -Y0 and A = 2^19; otherwise X = X0,
+   Y = Y0 and A = 0.
+2. For i = 0 to 17: if Y >= 0, then (X, Y, A) becomes
+   (X + (Y >> i), Y - (X >> i), A + A_i), else
+   (X - (Y >> i), Y + (X >> i), A - A_i), with all three updated from the
+   old values.
+3. V = A mod 2^20.
+
+The constants A_i = round(2^20 atan(2^-i) / (2 pi)) are, for i = 0 to 17:
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10, 5, 3, 1.
+
+Seed split
+~~~~~~~~~~
+
+The phase theta holds the whole starting orientation. It is split once,
+so that the quadrant is corrected by the unwrap alone and the accumulator
+by the remainder alone:
+
+   q0 = ((theta + 2^17) >> 18) mod 4
+
+   r0 = (theta - q0 2^18) mod 2^20, a value within +-45 degrees of zero
+
+A phase exactly halfway between two quarter turns rounds up. The phase of
+burst symbol n, preamble included, is A_n = (r0 + n F) mod 2^20, and its
+broadcast phase is A_n >> 8. Together with the unwrap's start at q0, the
+block rotates symbol n by -(theta + n F) when the winning test phase is
+zero and no step has been counted.
+
+Cycle budget and capture range
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimator must have F, theta, q0 and r0 ready no later than edge
+k_s + 240, where k_s samples the burst's ``eq_start``, so that they are in
+place before the burst's first word leaves the buffer at edge k_s + 257.
+The first pass starts as soon as the second preamble word is captured and
+runs 127 cycles; each CORDIC takes 18 cycles, and the second pass 32
+cycles, which leaves margin for the registers between them.
+
+The capture range is a frequency offset of +-Rs/4 (a quarter turn per
+symbol, +-2.25 GHz at 9 GBd). The lag-1 product of known-data-removed
+symbols is unambiguous up to half a turn per symbol, and the quarter-turn
+bound leaves room for noise on the 127 products.
+
+Bursts
+------
+
+A burst is a run of words from one with ``eq_start`` to one with
+``eq_end``, every word with ``eq_valid`` high. It is at least 17 words long
+(the 16-word preamble and one payload word), and the ``eq_start`` of two
+bursts are at least 256 cycles apart. ``eq_start`` and ``eq_end`` are read
+only with ``eq_valid`` high. The whole burst, preamble included, leaves on
+``dm_*`` 273 cycles later with the same framing: ``dm_start`` on its first
+word, ``dm_end`` on its last and ``dm_valid`` on every word.
+
+The input stage has three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - word
+     - outcome
+   * - idle or discard
+     - ``eq_start``, ``CTRL.ENABLE`` set
+     - a burst attempt, counted in ``BURSTS_IN``. If it starts less than 256
+       cycles after the last burst that opened, or carries ``eq_end`` too,
+       it is dropped whole (``DROPPED``) and the state becomes discard or
+       idle. Otherwise the burst opens and the parameters are latched.
+   * - idle
+     - any other word
+     - ignored
+   * - discard
+     - ``eq_end``
+     - ignored, state becomes idle
+   * - discard
+     - any other word
+     - ignored
+   * - open
+     - ``eq_valid`` high, no ``eq_start``, no ``eq_end``
+     - stored
+   * - open
+     - ``eq_end`` without ``eq_start``
+     - stored. If the burst is shorter than 17 words it is dropped whole;
+       otherwise it is complete. State becomes idle.
+   * - open
+     - ``eq_valid`` low, or a second ``eq_start``
+     - a fault (below); state becomes discard
+
+A fault found in a word sampled at edge k_f of a burst that opened at edge
+k_s is handled by its age a = k_f - k_s:
+
+- a <= 255: no word of the burst has left the buffer, so the burst is
+  dropped whole and counted in ``DROPPED``.
+- a >= 256: the head has already been sent, so the burst is cut. Its last
+  good word, sampled at k_f - 1, leaves with ``dm_end`` and ``dm_abort``,
+  and the burst is counted in ``ABORTED``. Nothing more of it leaves.
+
+After a fault, input is discarded until a word with ``eq_end``, or until a
+new ``eq_start``, which is taken as a burst attempt. A burst that is dropped
+or cut never changes the output of the burst ahead of it, and a dropped
+burst's estimate is discarded. ``CTRL.ENABLE`` only decides whether a new
+``eq_start`` is taken; a burst that is open when it falls continues.
+
+``BURSTS_IN``, ``DROPPED`` and ``ABORTED`` count at the edge after the one
+that sampled the deciding word (k + 1). ``BURSTS_OUT`` counts each burst
+whose last word leaves without ``dm_abort``, at the edge that loads that
+word into the output register.
+
+While ``dm_valid`` is low, ``dm_start``, ``dm_end``, ``dm_abort``,
+``dm_i`` and ``dm_q`` are zero.
+
+Burst buffer
+------------
+
+The buffer has two banks, each of two ``fakeram_256x64`` (symbols 0 to 3
+and 4 to 7 of I and Q, 128 bits a bank). A free-running 9-bit word counter
+c, cleared by core reset, gives the place of every word: the word in the
+input register in cycle c goes to bank c mod 2 at address (c >> 1) mod 256,
+written at the next edge. It is read in cycle c + 255, when that bank is not
+written, and the macro's output register presents it in cycle c + 256. No
+bank is written and read in one cycle, and every word is read exactly 256
+cycles after it is written.
+
+Framing does not ride in the SRAM words. The burst descriptors hold, for
+each burst in flight (two at most, since bursts start 256 cycles apart), the
+start time, the end time once known, and whether the burst was cut. Times
+are word-counter values, which cannot wrap within the 256-cycle delay. The
+descriptors are reset, so a burst in flight at a core reset never leaves.
+
+Broadcast
+---------
+
+The broadcast register drives every tile with the same word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - value
+   * - ``bc_valid``
+     - a word of a burst that is being sent
+   * - ``bc_start``
+     - word 0 (preamble segment) and word 16 (payload segment)
+   * - ``bc_end``
+     - word 15 and the burst's last word
+   * - ``bc_flush``
+     - during core reset and for ``FLUSH_CYCLES`` (20) cycles after it
+   * - ``bc_i``, ``bc_q``
+     - the word's symbols; zero while ``bc_valid`` is low
+   * - ``bc_phase``
+     - A_n >> 8 of each symbol, symbol j in bits [12j+11:12j]; zero while
+       ``bc_valid`` is low
+
+The framing of the burst itself (first word, last word, first payload word,
+cut, q0) travels in the top beside the tiles and the selection levels, in a
+delay line of 15 reset registers.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (SDC name)
+     - port
+     - func period
+     - shift period
+     - reaches
+   * - ``core_clk``
+     - ``clk``
+     - 888.889 ps
+     - 10 ns
+     - every register but the register file, every tile
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1777.778 ps
+     - 10 ns
+     - the register file
+
+Both clocks come from one source, and every rising edge of ``axi_clk``
+coincides with one of ``clk``. Paths between them are timed as synchronous,
+with no exception. The status counters and the estimate registers count and
+hold in ``core_clk``, and the register file reads them over that path. A
+command from the register file (a counter clear) is a request that is high
+for one AXI cycle, and the core turns it into a single core-cycle pulse by
+edge detection, so a clear acts once. Parameters are read by the core at the
+burst start, also over the synchronous path.
+
+Uncertainty is 27 ps for setup and 8 ps for hold in both modes, with 5%
+derates early and late on cells and nets at every corner and 10% on the
+SRAMs, which have only a typical view. The SDC is in ps and fF.
+
+Resets
+------
+
+``rst_n`` (core) and ``axi_rst_n`` (register file) are asynchronous, active
+low. Each passes a two-flop synchronizer in its own clock domain, and every
+register then resets synchronously, since no ASAP7 scan flop has an
+asynchronous reset. Control registers, counters, the burst descriptors and
+the framing delay line are reset; datapath registers are not.
+
+Let r0 be the first edge of ``clk`` that samples ``rst_n`` low, and r1 the
+first that samples it high again. The core's registers reset at the edges
+r0 + 2 to r1 + 1. A word sampled at edge r1 + 1 or later is processed, so
+an ``eq_start`` is taken from edge r1 + 1 on; one sampled earlier is lost
+and its burst is ignored, without a count. ``bc_flush`` is high from edge
+r0 + 2 to edge r1 + 1 + ``FLUSH_CYCLES``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - 4 core cycles
+     - the burst in flight, descriptors, estimator, counters, estimate
+       registers; tiles and selection by ``bc_flush``
+     - register file contents; AXI keeps answering, counters read 0
+   * - ``axi_rst_n`` alone
+     - 4 AXI cycles
+     - register file contents and AXI handshakes; no counter is cleared
+     - the core, which runs on the parameters latched at the last burst
+       start
+   * - both
+     - 4 AXI cycles
+     - all of the above
+     -
+
+The minimum lengths give the synchronizer two edges and leave at least two
+reset edges in every register. During the register-file reset the AXI ready
+outputs are low, and while the core is in reset ``eq_*`` is not read.
+
+Scan and clock gating
+---------------------
+
+Scan is full. Flops are swapped to ``SDFHx1`` after the floorplan and
+stitched by location after the first global placement. The tile has four
+chains. The top has sixteen: chain 0 for the ``axi_clk`` registers and
+chains 1 to 15 through the tile chains and the core registers. A
+synchronizer is stitched from its first stage into its second, and no chain
+ends on a first stage. In the RTL, the tile ties ``scan_out`` low and the
+top threads the tile chains in order of tile index, tile chain c of tile t
+(g = 4t + c) on top chain 1 + (g mod 15); the stitching then adds the
+registers of each level.
+
+``scan_en`` is held at 0 by case analysis in ``func``; in ``shift`` it is 1
+and both clock ports carry the 100 MHz tester clock.
+
+Clock gates are ``ICGx1`` cells behind the ``clock_gate`` wrapper, with SE
+on ``scan_en``. Every gate's enable includes ``bc_flush`` in the tile and
+the core reset at the top, so a synchronously reset register is never
+stopped behind a closed gate. A window stage stays enabled until the valid
+of its last slot has passed, so the last 16 window sums of a burst leave
+without the next burst.
+
+Floorplan
+---------
+
+The tile core is sized from its projected final cell area at 58%
+utilization. The trial synthesis gives the cell area, the swap to scan
+flops adds 0.073 um2 a flop, and clock tree and repair add about 15%. The
+first placement replaces the projection, and the core is resized from it.
+
+The top is about a 4:1 rectangle. Two rows of N/2 tiles lie on either side
+of a spine that runs west to east. With channels c of at most 12 um, spine
+height s, tile width w and height h, the width (N/2) w + (N/2 - 1) c equals
+four times the height 2h + s. The spine holds the 42 um SRAMs with a row
+strip above and below, so s is about 72 um. For N = 16 and c = 8 um, a
+tile of 94.6 by 65.6 um gives a die of 812 by 203 um. The north row is
+placed R0 with its pins facing down, the south row MX with its pins facing
+up, and the channels between tiles hold no cells.
+
+.. code-block:: text
+
+    north: axi_*, clk, rst_n, scan_*
+    +------+------+------+------+------+------+------+------+
+    | T0   | T1   | T2   | T3   | T4   | T5   | T6   | T7   |  R0
+    +------+------+------+------+------+------+------+------+
+    | in  preamble  estimator  regs | SRAM x4  phase  bc  L4 | unwrap out |
+    +------+------+------+------+------+------+------+------+
+    | T8   | T9   | T10  | T11  | T12  | T13  | T14  | T15  |  MX
+    +------+------+------+------+------+------+------+------+
+    west: eq_*                                      east: dm_*
+
+Selection level 1 sits under each column between its two tiles' pins,
+levels 2 and 3 between columns, level 4 near the centre, and the result runs
+east through the unwrap to the output registers at the pins. The SRAMs face
+their pins to the logic that drives them, with hold buffers in the row
+strips. The broadcast root sits at the centre, so no tile pin is more than
+about 400 um from it.
+
+The tile's pins lie on its spine-facing edge, on M5 (M3 where M5 is full),
+with ``clk`` at the middle. Both sides of the tile boundary are registered.
+A path across it gets 55% of the period on the spine side (the broadcast
+wire, or the level-1 compare) and 35% in the tile, and 10% (89 ps) is kept
+for skew and OCV between the levels.
+
+Power grid
+----------
+
+Tiles route signals on M1 to M6 and have their grid on M1 to M6, with power
+pins on M6. The top routes signals on M1 to M7 and has a mesh on M8 and M9
+over the whole die, which drops to the tiles' M6 pins and to the SRAMs' M4
+pins through macro grids. The static drop limit of 3% per rail is shared as
+0.8% inside a tile and 2.2% from the supply points to the tile pins, with
+3 mW counted for each SRAM. The supply points are a bump array on M9, named
+in the top's sign-off configuration.
+
+Clock tree
+----------
+
+The tile has its own tree. At the top, the tree runs from ``clk`` to a root
+at the spine centre and along a balanced trunk to the west and east, with a
+tap for each column that feeds its two tile clock pins and the local spine
+registers. Tile clock pins are reached earlier by the tile's own insertion
+delay. The design target is 40 ps between registers on the two sides of
+the tile boundary at every corner, against the limit of 100 ps across the
+hierarchy. The ``axi_clk`` tree is built to the insertion delay of the core
+registers around the register file, within 40 ps.
