@@ -333,6 +333,10 @@ Where requests meet
    * - a register write during a burst
      - no effect on that burst, which uses the values latched when it opened;
        the next burst takes the new ones
+   * - a register write at the edge that samples ``eq_start``
+     - a burst whose ``eq_start`` is sampled at edge k_s takes the register
+       values as they are after edge k_s, so a write performed at that AXI
+       edge or earlier counts
    * - ``CTRL.ENABLE`` cleared during a burst
      - the burst continues; no new burst is taken
    * - a burst that breaks the rules
