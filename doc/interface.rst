@@ -220,11 +220,15 @@ is OKAY (0) for a mapped address and SLVERR (2) for an unmapped one; an
 unmapped read returns 0, and an unmapped write or a write to a read-only
 register changes nothing.
 
-- Write: ``axi_awready`` and ``axi_wready`` are high together, in a cycle
-  in which ``axi_awvalid`` and ``axi_wvalid`` are both high, no response is
-  pending and the register file is out of reset. The write is performed at
-  that AXI edge, byte lanes by ``axi_wstrb``. ``axi_bvalid`` rises after it
-  and stays high until ``axi_bready``.
+- Write: ``axi_awready`` is high while no write address is held, no
+  response is pending and the register file is out of reset, and
+  ``axi_wready`` likewise for the write data. Both depend on registers
+  alone, because the port budgets leave no time for a path from a valid to
+  a ready. An address or data beat that comes alone is held until the other
+  arrives. The write is performed at the AXI edge of the later of the two
+  handshakes, or of both when they come together, with byte lanes by
+  ``axi_wstrb``. ``axi_bvalid`` rises after it and stays high until
+  ``axi_bready``.
 - Read: ``axi_arready`` is high while no read data is pending and the
   register file is out of reset. At the AXI edge of the address handshake,
   the read data is taken from the register as it is just before that edge,
