@@ -1,0 +1,19 @@
+source constraints/func/core_clock.sdc
+source constraints/func/axi_clock.sdc
+source constraints/margins.sdc
+source constraints/memories.sdc
+source constraints/drivers.sdc
+source constraints/loads.sdc
+
+# functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set axi_outside [at_mean_arrival axi_clk]
+
+source constraints/func/equalizer.sdc
+source constraints/func/demapper.sdc
+source constraints/func/axi.sdc
+source constraints/func/test.sdc
+source constraints/resets.sdc

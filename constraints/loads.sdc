@@ -1,0 +1,1 @@
+set_load 10 [all_outputs]

@@ -1,0 +1,5 @@
+source flow/scripts/load.tcl
+
+source $::env(PDN_TCL)
+
+save_stage
