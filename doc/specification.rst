@@ -220,7 +220,10 @@ and the QPSK preamble, whose amplitude the block does not know, cannot pull
 the phase search of the payload.
 
 A tile's outputs for a word with ``bc_valid`` low are not defined, and the
-top never uses them.
+top never uses them. ``bc_flush`` makes every word that the tile holds, and
+every word that it loads while the flush is high, a word outside every
+segment, whatever its ``bc_valid`` was, so that no word from before a flush
+enters the window of a word after it.
 
 Phase selection
 ~~~~~~~~~~~~~~~
