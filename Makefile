@@ -106,3 +106,6 @@ early:
 	@mkdir -p $(LOGS)
 	signoff run signoff/$(DESIGN_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
 	  > $(LOGS)/early.log 2>&1; status=$$?; tail -n 40 $(LOGS)/early.log; exit $$status
+
+# clock tree, routing and the final views
+-include flow/backend.mk
