@@ -52,3 +52,18 @@ reason = "flops are swapped to scan flops after the floorplan and stitched by lo
 synth = "build/phase_tile/1_synth.v"
 def = "build/phase_tile/6_final.def"
 gds = "build/phase_tile/6_final.gds"
+
+# the tile's own bench at its ports, with flushes inside segments
+[[extra_bench]]
+top = "phase_tile_tb"
+files = ["tb/tile_bench/phase_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+tile=0 +seed=1", "+tile=8 +seed=2", "+tile=15 +seed=3"]
+
+# with 16 tiles every test phase is a multiple of 64, so the two low bits of
+# each broadcast phase never carry into the table index (the sum's upper ten
+# bits); with 12 or 14 tiles they do, and the port keeps them
+[[allow]]
+what = "unread_input"
+names = ["bc_phase[0]", "bc_phase[1]", "bc_phase[12]", "bc_phase[13]", "bc_phase[24]", "bc_phase[25]", "bc_phase[36]", "bc_phase[37]", "bc_phase[48]", "bc_phase[49]", "bc_phase[60]", "bc_phase[61]", "bc_phase[72]", "bc_phase[73]", "bc_phase[84]", "bc_phase[85]"]
+reason = "with NUM_TILES = 16 the test phases are multiples of 64, so bits 0 and 1 of each 12-bit broadcast phase cannot reach the table index"

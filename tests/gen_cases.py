@@ -578,7 +578,12 @@ def bypass(model):
         "during a burst, which keeps the value latched at its start. PREAMBLE0 is",
         "written at the AXI edge that samples the next eq_start, so that burst takes",
         "it, and CTRL two AXI edges later, so that burst still runs in bypass. The",
-        "last burst runs in bypass with a FIXED_FREQ that does not match its carrier.",
+        "fourth burst runs in bypass with a FIXED_FREQ that does not match its carrier.",
+        "The last two run in bypass with FIXED_FREQ 0 on carriers 0.00175 turn per",
+        "symbol off, so the preamble ends about 40 degrees from its mean phase, and",
+        "their payload is turned 80 degrees the other way. The winners of symbols 127",
+        "and 128 then lie more than N/2 apart, and the first payload step must still",
+        "be taken against N/2.",
     ])
     first, second = freq_word(0.013), freq_word(-0.041)
     case.hold_reset(0, 8, core=True, axi=True)
@@ -599,9 +604,22 @@ def bypass(model):
     case.burst(900, 64, check=None, phase=340, freq=0.06)
     case.read_estimate(at=1144)
 
-    done = 900 + 63 + LATENCY
+    # preamble and payload winners on opposite sides of N/2
+    case.write(FIXED_FREQ, 0, at=1000)
+    edge = 1156
+    for freq, rotation in ((-0.00175, 80.0), (0.00175, -80.0)):
+        case.burst(edge, 40, phase=case.random_phase(), freq=freq, rotation=rotation)
+        edge += 256
+
+    done = edge - 256 + 39 + LATENCY
     case.read_counters(at=done + 4)
     case.run(model, done + 30)
+
+    head = dm.PREAMBLE_SYMBOLS
+    for burst in case.result.bursts[-2:]:
+        jump = int(burst.recovery.winner[head]) - int(burst.recovery.winner[head - 1])
+        if abs(jump) <= model.num_tiles // 2:
+            raise RuntimeError(f"bypass: burst at {burst.start} steps only {jump} into its payload")
     return case
 
 
