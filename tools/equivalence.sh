@@ -7,9 +7,13 @@ netlist=$2
 
 # eqcheck refuses links, and inputs in its own folder
 case $folder in
-  /*/eqcheck) ;;
-  *) echo "equivalence.sh: $folder is no absolute eqcheck folder" >&2; exit 1 ;;
+  /*) ;;
+  *) echo "equivalence.sh: $folder is no absolute folder" >&2; exit 1 ;;
 esac
+if [ "$(realpath -m "$folder")" != "$folder" ]; then
+  echo "equivalence.sh: $folder passes through a link" >&2
+  exit 1
+fi
 rm -rf "$folder/in" "$folder/job.yaml" "$folder/report.json"
 mkdir -p "$folder/in"
 

@@ -1,7 +1,7 @@
 set_thread_count $::env(NUM_CORES)
 
 # the first library sets the units, so macros come last
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(SLOW_LIB_FILES) $::env(SLOW_MACRO_LIB_FILES)] {
   read_liberty $lib
 }
 set_dont_use $::env(SYNTH_DONT_USE_CELLS)
