@@ -7,6 +7,15 @@ LEVEL ?= phase_tile
 .DEFAULT_GOAL := synth
 
 include flow/asap7.mk
+
+# settings that a level may override, set here so that none leaks from the level that calls another
+export FLOORPLAN_TCL = flow/scripts/floorplan.tcl
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ORIENTATIONS =
+export SCAN_CLOCK_CHAINS = clk:$(SCAN_CHAINS)
+export IMAGE_RESOLUTION = 0.05
+export IMAGE_SUPPLY_WIRES = 1
+MACRO_VIEWS =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk
 
@@ -19,13 +28,16 @@ STAMPS := $(BUILD)/stamps
 export LAYOUT_REPORTS := $(BUILD)/reports
 
 DESIGN_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
+export ASYNC_INPUTS = $(shell jq -r '[.reset] + (.more_resets // []) | .[] | select(.sync == false) | .port' $(DESIGN_JSON))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
 SETTINGS := flow/asap7.mk flow/$(LEVEL)/settings.mk tools/tools.mk
-LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl $(LAYOUT_HOOK)
+LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl $(LAYOUT_FILES)
 STAMP := flow/stamp.sh
 
-.PHONY: synth-tile synth-top floorplan pdn scan place stitch repair image equivalence \
-        check-floorplan early early-tile early-top synth FORCE
+.DELETE_ON_ERROR:
+
+.PHONY: synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
+        check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top FORCE
 FORCE:
 
 # levels
@@ -41,9 +53,9 @@ early-top:
 # synthesis
 synth: $(BUILD)/1_synth.v
 
-$(STAMPS)/1_synth: FORCE
-	@$(STAMP) $@ $(DESIGN_JSON) $(DESIGN_FILES) $(CONSTRAINTS) $(SETTINGS) tools/synth.tcl \
-	  -- $(SLOW_LIB_FILES) $(MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(SYNTH_BLACKBOXES)
+$(STAMPS)/1_synth: FORCE | $(MACRO_VIEWS)
+	@$(STAMP) $@ $(DESIGN_JSON) $(DESIGN_FILES) $(CONSTRAINTS) $(SETTINGS) tools/synth.tcl $(MACRO_VIEWS) \
+	  -- $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES) $(SYNTH_DONT_USE_CELLS) $(SYNTH_BLACKBOXES)
 
 $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
@@ -55,23 +67,23 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth
 
 # layout stages, each from the database of the one before, as .odb and .def
 define stage
-$(STAMPS)/$(1): FORCE | $(2)
-	@$$(STAMP) $$@ $(2) flow/scripts/$(3).tcl $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS) $$(SETTINGS) $(4)
+$(STAMPS)/$(1): FORCE | $(2) $$(MACRO_VIEWS)
+	@$$(STAMP) $$@ $(2) $(3) $$(LAYOUT_SCRIPTS) $$(CONSTRAINTS) $$(SETTINGS) $$(MACRO_VIEWS) $(4)
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1)
 	@mkdir -p $$(LOGS)
-	LAYOUT_INPUT=$(2) LAYOUT_OUTPUT=$(BUILD)/$(1) $$(call layout,flow/scripts/$(3).tcl,$$(LOGS)/$(1).log) \
+	LAYOUT_INPUT=$(2) LAYOUT_OUTPUT=$(BUILD)/$(1) $$(call layout,$(3),$$(LOGS)/$(1).log) \
 	  > /dev/null || { tail -n 20 $$(LOGS)/$(1).log; exit 1; }
 	@test -f $$@
 	@test ! -f $$(LAYOUT_REPORTS)/$(1).summary.rpt || cat $$(LAYOUT_REPORTS)/$(1).summary.rpt
 endef
 
-$(eval $(call stage,2_1_floorplan,$(BUILD)/1_synth.v,floorplan))
-$(eval $(call stage,2_2_pdn,$(BUILD)/2_1_floorplan.odb,pdn,$(PDN_TCL)))
-$(eval $(call stage,2_3_scan,$(BUILD)/2_2_pdn.odb,scan_swap))
-$(eval $(call stage,3_1_place,$(BUILD)/2_3_scan.odb,place))
-$(eval $(call stage,3_2_stitch,$(BUILD)/3_1_place.odb,stitch))
-$(eval $(call stage,3_3_repair,$(BUILD)/3_2_stitch.odb,repair))
+$(eval $(call stage,2_1_floorplan,$(BUILD)/1_synth.v,$(FLOORPLAN_TCL)))
+$(eval $(call stage,2_2_pdn,$(BUILD)/2_1_floorplan.odb,flow/scripts/pdn.tcl,$(PDN_TCL)))
+$(eval $(call stage,2_3_scan,$(BUILD)/2_2_pdn.odb,flow/scripts/scan_swap.tcl))
+$(eval $(call stage,3_1_place,$(BUILD)/2_3_scan.odb,flow/scripts/place.tcl))
+$(eval $(call stage,3_2_stitch,$(BUILD)/3_1_place.odb,flow/scripts/stitch.tcl))
+$(eval $(call stage,3_3_repair,$(BUILD)/3_2_stitch.odb,flow/scripts/repair.tcl))
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
@@ -81,6 +93,35 @@ stitch: $(BUILD)/3_2_stitch.odb
 repair: $(BUILD)/3_3_repair.odb
 
 LAST_STAGE := $(BUILD)/3_3_repair
+
+# abstract of a hardened level: its LEF, and a timing view for each corner in a session of its own
+VIEW_CORNERS = slow typical fast
+abstract: $(BUILD)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(DESIGN_NAME)_$(corner).lib)
+
+$(STAMPS)/abstract: FORCE | $(LAST_STAGE).odb
+	@$(STAMP) $@ $(LAST_STAGE).odb flow/scripts/abstract.tcl flow/scripts/timing_model.tcl flow/check_abstract.py \
+	  $(LAYOUT_SCRIPTS) $(CONSTRAINTS) $(SETTINGS)
+
+$(BUILD)/$(DESIGN_NAME).lef: $(STAMPS)/abstract
+	LAYOUT_INPUT=$(LAST_STAGE).odb ABSTRACT_LEF=$@.tmp $(call layout,flow/scripts/abstract.tcl,$(LOGS)/abstract.log) \
+	  > /dev/null || { tail -n 20 $(LOGS)/abstract.log; exit 1; }
+	python3 flow/check_abstract.py --lef $@.tmp --def $(LAST_STAGE).def > $(LOGS)/check_abstract.log; \
+	  status=$$?; cat $(LOGS)/check_abstract.log; exit $$status
+	mv $@.tmp $@
+
+$(BUILD)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
+	CORNERS=$* SDC_FILE=$(ABSTRACT_SDC) LAYOUT_INPUT=$(LAST_STAGE).odb TIMING_MODEL=$@.tmp \
+	  $(call layout,flow/scripts/timing_model.tcl,$(LOGS)/timing_model.$*.log) \
+	  > /dev/null || { tail -n 20 $(LOGS)/timing_model.$*.log; exit 1; }
+	mv $@.tmp $@
+
+# views of the hardened levels that this one places, brought up to date first:
+# those of the routed level (views-final), or of the placed one (abstract), as in CI
+MACRO_VIEW_TARGET ?= views-final
+ifneq ($(MACRO_VIEWS),)
+$(MACRO_VIEWS) &: FORCE
+	$(MAKE) LEVEL=$(MACRO_LEVEL) $(MACRO_VIEW_TARGET)
+endif
 
 # picture of the last stage, from its DEF
 image: $(LAST_STAGE).png
@@ -104,8 +145,26 @@ equivalence: $(LAST_STAGE).odb
 # constraints and taps ahead of routing
 early:
 	@mkdir -p $(LOGS)
-	signoff run signoff/$(DESIGN_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
+	signoff run -j $(NUM_CORES) signoff/$(DESIGN_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
 	  > $(LOGS)/early.log 2>&1; status=$$?; tail -n 40 $(LOGS)/early.log; exit $$status
+
+# continuous integration: the design and bench of both levels, both flows through repair, and their checks
+CI := build/ci
+ci:
+	@mkdir -p $(CI)
+	$(MAKE) ci-signoff-tile ci-signoff-top
+	$(MAKE) LEVEL=phase_tile repair check-floorplan equivalence
+	$(MAKE) LEVEL=phase_tile early
+	$(MAKE) LEVEL=dingo_cpr MACRO_VIEW_TARGET=abstract repair check-floorplan
+	$(MAKE) LEVEL=dingo_cpr early
+
+ci-signoff-tile: CI_CONFIG = phase_tile
+ci-signoff-top: CI_CONFIG = dingo_cpr
+ci-signoff-tile ci-signoff-top: ci-signoff-%:
+	@mkdir -p $(CI)
+	signoff run -j $(NUM_CORES) signoff/$(CI_CONFIG).toml --only lock,design,bench --out $(CI)/$* > $(CI)/$*.log 2>&1; \
+	  status=$$?; cat $(CI)/$*.log; test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(CI)/$*.log \
+	  && tail -n 1 $(CI)/$*.log | grep -q '^SIGNOFF PARTIAL'
 
 # clock tree, routing and the final views
 -include flow/backend.mk

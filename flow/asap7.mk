@@ -23,7 +23,10 @@ corner_libs = $(foreach vt,$(ASAP7_USE_VT), \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(strip $(call corner_libs,SS))
 export FAST_LIB_FILES = $(strip $(call corner_libs,FF))
-export MACRO_LIB_FILES =
+export TYPICAL_LIB_FILES = $(strip $(call corner_libs,TT))
+export SLOW_MACRO_LIB_FILES =
+export FAST_MACRO_LIB_FILES =
+export TYPICAL_MACRO_LIB_FILES =
 
 # cells
 export PLACE_SITE = asap7sc7p5t

@@ -1,11 +1,7 @@
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
 set_voltage_domain -power VDD -ground VSS
 
 # rails, straps and the M6 pins that the top lands on
-define_pdn_grid -name core -pins M6
+define_pdn_grid -name core -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

@@ -14,6 +14,7 @@ export IO_PLACER_H = M4
 export PIN_SIDES = *:bottom
 export CENTRED_PINS = clk
 export PDN_TCL = flow/phase_tile/pdn.tcl
+export SUPPLY_PIN_LAYER = M6
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -31,3 +32,6 @@ export SCAN_CHAINS = 4
 export EQUIVALENCE_CLOCKS = clk
 export EQUIVALENCE_CONSTANTS = scan_en=0
 export EQUIVALENCE_REMOVED = scan_out
+
+# abstract
+export ABSTRACT_SDC = constraints/phase_tile.views.sdc

@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+check_constraints
 
 # projected final area: synthesis, the scan swap and the growth in tree and repair
 set block [ord::get_db_block]

@@ -5,4 +5,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -resolution 0.05 $::env(LAYOUT_IMAGE)
+# a dense grid hides the cells, so a level may leave its supply wires out of the picture
+if {!$::env(IMAGE_SUPPLY_WIRES)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+      }
+    }
+  }
+}
+
+save_image -resolution $::env(IMAGE_RESOLUTION) $::env(LAYOUT_IMAGE)

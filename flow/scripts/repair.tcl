@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+check_constraints
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
@@ -13,6 +14,7 @@ repair_timing -setup
 
 detailed_placement
 check_placement
+check_macros
 
 estimate_parasitics -placement
 source flow/scripts/report.tcl

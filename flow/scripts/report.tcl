@@ -27,6 +27,9 @@ set block [ord::get_db_block]
 set cells 0
 set area 0.0
 set tap_area 0.0
+set macros 0
+set macro_area 0.0
+set core [$block getCoreArea]
 set flops 0
 set scan_flops 0
 array set flavour_cells {L 0 R 0 SL 0}
@@ -37,6 +40,14 @@ foreach inst [$block getInsts] {
   set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   if {$name eq $::env(TAP_CELL_NAME)} {
     set tap_area [expr {$tap_area + $size}]
+    continue
+  }
+  if {[$master isBlock]} {
+    incr macros
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMax] && [$box xMax] > [$core xMin] && [$box yMin] < [$core yMax] && [$box yMax] > [$core yMin]} {
+      set macro_area [expr {$macro_area + $size}]
+    }
     continue
   }
   incr cells
@@ -51,15 +62,14 @@ foreach inst [$block getInsts] {
     incr flops
   }
 }
-lappend summary [format "cells %d, area %.1f um2, scan flops %d, other flops %d" $cells $area $scan_flops $flops]
+lappend summary [format "cells %d, area %.1f um2, scan flops %d, other flops %d, macros %d" $cells $area $scan_flops $flops $macros]
 foreach flavour {L R SL} {
   lappend summary [format "flavour %-2s %6d cells (%4.1f%%), %8.1f um2 (%4.1f%%)" $flavour \
     $flavour_cells($flavour) [expr {100.0 * $flavour_cells($flavour) / $cells}] \
     $flavour_area($flavour) [expr {100.0 * $flavour_area($flavour) / $area}]]
 }
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-lappend summary [format "core %.1f um2, utilization %.1f%% with taps" $core_area [expr {100.0 * ($area + $tap_area) / $core_area}]]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] - $macro_area}]
+lappend summary [format "core %.1f um2 beside macros, utilization %.1f%% with taps" $core_area [expr {100.0 * ($area + $tap_area) / $core_area}]]
 
 set summary [join $summary \n]
 puts $summary

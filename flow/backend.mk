@@ -1,0 +1,69 @@
+-include flow/$(LEVEL)/backend.mk
+include tools/backend.mk
+
+BACKEND_SETTINGS := flow/$(LEVEL)/backend.mk tools/backend.mk $(BACKEND_HOOK) \
+  flow/scripts/backend.tcl flow/scripts/clock_report.tcl
+
+.PHONY: cts cts-repair global-route route fill final gds views-final image-final signoff-tile
+
+$(eval $(call stage,4_1_cts,$(BUILD)/3_3_repair.odb,flow/scripts/cts.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,4_2_cts_repair,$(BUILD)/4_1_cts.odb,flow/scripts/cts_repair.tcl,$(BACKEND_SETTINGS)))
+
+$(eval $(call stage,5_1_grt,$(BUILD)/4_2_cts_repair.odb,flow/scripts/global_route.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/scripts/detail_route.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,5_3_fill,$(BUILD)/5_2_route.odb,flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,6_final,$(BUILD)/5_3_fill.odb,flow/scripts/final.tcl,$(BACKEND_SETTINGS)))
+
+cts: $(BUILD)/4_1_cts.odb
+cts-repair: $(BUILD)/4_2_cts_repair.odb
+global-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+fill: $(BUILD)/5_3_fill.odb
+final: $(BUILD)/6_final.odb
+
+# layout runs from the tree on keep to four threads
+$(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb \
+  $(BUILD)/5_3_fill.odb $(BUILD)/6_final.odb views-final: private NUM_CORES = 4
+
+# GDS, the final DEF streamed with the cells' layouts in the platform's layer map
+# The technology file gets absolute LEF paths, since KLayout reads relative ones from the DEF's folder and would drop the vias.
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/klayout.lyt: $(KLAYOUT_TECH_FILE) flow/$(LEVEL)/backend.mk
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd out_file=$(BUILD)/6_final.tmp.gds -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/6_gds.log; exit 1; }
+	mv $(BUILD)/6_final.tmp.gds $@
+
+# views of the routed tile for the top: abstract LEF, and a Liberty model for each corner in a session of its own
+views-final: $(BUILD)/6_final.odb
+	@rm -f $(STAMPS)/abstract
+	LAYOUT_INPUT=$(BUILD)/6_final.odb ABSTRACT_LEF=$(BUILD)/$(DESIGN_NAME).lef.tmp \
+	  $(call layout,flow/scripts/abstract.tcl,$(LOGS)/6_abstract.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/6_abstract.log; exit 1; }
+	python3 flow/check_abstract.py --lef $(BUILD)/$(DESIGN_NAME).lef.tmp --def $(BUILD)/6_final.def \
+	  > $(LOGS)/6_check_abstract.log; status=$$?; cat $(LOGS)/6_check_abstract.log; exit $$status
+	mv $(BUILD)/$(DESIGN_NAME).lef.tmp $(BUILD)/$(DESIGN_NAME).lef
+	for corner in $(FINAL_CORNERS); do \
+	  CORNERS=$$corner SDC_FILE=$(ABSTRACT_SDC) LAYOUT_INPUT=$(BUILD)/6_final.odb LAYOUT_SPEF=$(BUILD)/6_final.spef \
+	    TIMING_MODEL=$(BUILD)/$(DESIGN_NAME)_$$corner.lib.tmp \
+	    $(call layout,flow/scripts/final_model.tcl,$(LOGS)/6_model.$$corner.log) > /dev/null \
+	    || { tail -n 20 $(LOGS)/6_model.$$corner.log; exit 1; }; \
+	  mv $(BUILD)/$(DESIGN_NAME)_$$corner.lib.tmp $(BUILD)/$(DESIGN_NAME)_$$corner.lib; \
+	done
+
+# picture of the routed tile, from its DEF
+image-final: $(BUILD)/6_final.png
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/image.tcl
+	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_IMAGE=$@ openroad -no_init -no_splash -exit flow/scripts/image.tcl \
+	  > $(LOGS)/6_image.log 2>&1
+
+# sign-off of the routed tile, which runs alone on the machine
+signoff-tile: $(BUILD)/6_final.gds
+	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff/$(DESIGN_NAME) > $(LOGS)/signoff.log 2>&1; \
+	  status=$$?; tail -n 60 $(LOGS)/signoff.log; exit $$status
