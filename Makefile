@@ -36,7 +36,7 @@ STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
+.PHONY: ci ci-layout ci-signoff-tile ci-signoff-top synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
         check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top FORCE
 FORCE:
 
@@ -148,11 +148,14 @@ early:
 	signoff run -j $(NUM_CORES) signoff/$(DESIGN_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
 	  > $(LOGS)/early.log 2>&1; status=$$?; tail -n 40 $(LOGS)/early.log; exit $$status
 
-# continuous integration: the design and bench of both levels, both flows through repair, and their checks
+# continuous integration: the design, bench, coverage and mutants of both levels, both flows through repair,
+# and their checks; the two sign-off runs go beside the layout, four threads each
 CI := build/ci
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) ci-signoff-tile ci-signoff-top
+	$(MAKE) -j 3 --output-sync=target ci-signoff-tile ci-signoff-top ci-layout
+
+ci-layout:
 	$(MAKE) LEVEL=phase_tile repair check-floorplan equivalence
 	$(MAKE) LEVEL=phase_tile early
 	$(MAKE) LEVEL=dingo_cpr MACRO_VIEW_TARGET=abstract repair check-floorplan
@@ -162,7 +165,7 @@ ci-signoff-tile: CI_CONFIG = phase_tile
 ci-signoff-top: CI_CONFIG = dingo_cpr
 ci-signoff-tile ci-signoff-top: ci-signoff-%:
 	@mkdir -p $(CI)
-	signoff run -j $(NUM_CORES) signoff/$(CI_CONFIG).toml --only lock,design,bench --out $(CI)/$* > $(CI)/$*.log 2>&1; \
+	signoff run -j 4 signoff/$(CI_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI)/$* > $(CI)/$*.log 2>&1; \
 	  status=$$?; cat $(CI)/$*.log; test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(CI)/$*.log \
 	  && tail -n 1 $(CI)/$*.log | grep -q '^SIGNOFF PARTIAL'
 

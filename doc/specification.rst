@@ -572,11 +572,20 @@ first placement replaces the projection, and the core is resized from it.
 The top is about a 4:1 rectangle. Two rows of N/2 tiles lie on either side
 of a spine that runs west to east. With channels c of at most 12 um, spine
 height s, tile width w and height h, the width (N/2) w + (N/2 - 1) c equals
-four times the height 2h + s. The spine holds the 42 um SRAMs with a row
-strip above and below, so s is about 72 um. For N = 16 and c = 8 um, a
-tile of 94.6 by 65.6 um gives a die of 812 by 203 um. The north row is
-placed R0 with its pins facing down, the south row MX with its pins facing
-up, and the channels between tiles hold no cells.
+four times the height 2h + s.
+
+The first placement set the figures. The tile's projected final area
+(1,712 um2 after synthesis, 0.073 um2 for each of 1,539 scan flops, and 15%
+for tree and repair) gives a core of 72.25 by 50.22 um at 58%, and a die of
+74.41 by 52.38 um; routed, the tile is 54.9% full. The tiles stand at a
+pitch of 82.51 um, on the common grid of their pin layers, so the channels
+are 8.1 um and the die is 652.0 um wide. The spine takes the larger of what
+its own cells need at 58% (21.5 um over the die's width) and what the
+SRAMs need with their halos and row strips (54 um), and a band of 8 rows
+along each tile row, so it is 58.3 um high and the die is 652.0 by
+163.1 um, 4.0 to 1. The north row is placed R0 with its pins facing down,
+the south row MX with its pins facing up, and the channels between tiles
+hold no cells.
 
 .. code-block:: text
 
