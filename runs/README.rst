@@ -31,3 +31,27 @@ and a stage without global routing has no overflow or DRC count.
      - not routed
      - 1,897.2
      - tile-place-1.rst
+   * - top-place-1
+     - 9f41a94
+     - dingo_cpr
+     - global placement and repair
+     - +16.7
+     - 0
+     - -5.3 (no hold repair yet)
+     - not routed
+     - not routed
+     - 6,804.3
+     - top-place-1.rst
+   * - tile-route-1
+     - 9f41a94
+     - phase_tile
+     - detailed route, fill, GDS, views
+     - +13.6
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 1,988.2
+     - tile-route-1.rst
+
+The cell counts that set ``NUM_TILES`` are in cell-count.rst.
