@@ -8,3 +8,6 @@ LAYOUT_FILES = tools/layout.sh $(LAYOUT_HOOK)
 
 # equivalence, as $(call equivalence,FOLDER,NETLIST,LOG)
 equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
+
+# simulation of an own bench, as $(call simulate,FILE_LIST,TOP,LOG)
+simulate = poppy sim -f $(1) --top $(2) --timescale 1ns/1ps > $(3) 2>&1
