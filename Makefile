@@ -36,7 +36,7 @@ STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:
 
-.PHONY: ci ci-layout ci-signoff-tile ci-signoff-top synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
+.PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
         check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top FORCE
 FORCE:
 
@@ -171,3 +171,9 @@ ci-signoff-tile ci-signoff-top: ci-signoff-%:
 
 # clock tree, routing and the final views
 -include flow/backend.mk
+
+# own bench: cycles from a tile's output register to the dm_ port, at most 8
+latency:
+	@mkdir -p build/latency
+	$(call simulate,tb/latency/files.f,latency_tb,build/latency/latency.log); status=$$?; \
+	  grep -E 'FIGURE|PASS|FAIL' build/latency/latency.log; exit $$status
