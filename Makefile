@@ -177,3 +177,6 @@ latency:
 	@mkdir -p build/latency
 	$(call simulate,tb/latency/files.f,latency_tb,build/latency/latency.log); status=$$?; \
 	  grep -E 'FIGURE|PASS|FAIL' build/latency/latency.log; exit $$status
+
+# own checks of the final netlists
+-include flow/checks.mk
