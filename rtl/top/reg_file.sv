@@ -222,8 +222,15 @@ module reg_file (
   always_ff @(posedge axi_clk) begin
     if (axi_arready) begin
       axi_rdata <= read_value;
-      bad_read <= !read_mapped;
     end
+  end
+
+  // the response code is a control output, so it is known from the reset on
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset)
+      bad_read <= 1'b0;
+    else if (axi_arready)
+      bad_read <= !read_mapped;
   end
 
   assign axi_rresp = bad_read ? RESP_SLVERR : RESP_OKAY;
