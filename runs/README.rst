@@ -53,5 +53,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - 1,988.2
      - tile-route-1.rst
+   * - tile-signoff-1
+     - 3e6111b
+     - phase_tile
+     - whole sign-off: SIGNOFF PASS
+     - +33.2
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,988.2
+     - tile-signoff-1.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
