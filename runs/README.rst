@@ -64,5 +64,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - 1,988.2
      - tile-signoff-1.rst
+   * - top-place-2
+     - d7dd9c6
+     - dingo_cpr
+     - global placement and repair
+     - -38.1
+     - -234.8
+     - -1.3 (no hold repair yet)
+     - not routed
+     - not routed
+     - 6,839.0
+     - top-place-2.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
