@@ -1,15 +1,19 @@
 -include flow/$(LEVEL)/backend.mk
 include tools/backend.mk
 
+# stage scripts that a level may replace with its own
+CTS_TCL ?= flow/scripts/cts.tcl
+GLOBAL_ROUTE_TCL ?= flow/scripts/global_route.tcl
+
 BACKEND_SETTINGS := flow/$(LEVEL)/backend.mk tools/backend.mk $(BACKEND_HOOK) \
   flow/scripts/backend.tcl flow/scripts/clock_report.tcl
 
 .PHONY: cts cts-repair global-route route fill final gds views-final image-final signoff-tile
 
-$(eval $(call stage,4_1_cts,$(BUILD)/3_3_repair.odb,flow/scripts/cts.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,4_1_cts,$(BUILD)/3_3_repair.odb,$(CTS_TCL),$(BACKEND_SETTINGS)))
 $(eval $(call stage,4_2_cts_repair,$(BUILD)/4_1_cts.odb,flow/scripts/cts_repair.tcl,$(BACKEND_SETTINGS)))
 
-$(eval $(call stage,5_1_grt,$(BUILD)/4_2_cts_repair.odb,flow/scripts/global_route.tcl,$(BACKEND_SETTINGS)))
+$(eval $(call stage,5_1_grt,$(BUILD)/4_2_cts_repair.odb,$(GLOBAL_ROUTE_TCL),$(BACKEND_SETTINGS)))
 $(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/scripts/detail_route.tcl,$(BACKEND_SETTINGS)))
 $(eval $(call stage,5_3_fill,$(BUILD)/5_2_route.odb,flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
 $(eval $(call stage,6_final,$(BUILD)/5_3_fill.odb,flow/scripts/final.tcl,$(BACKEND_SETTINGS)))

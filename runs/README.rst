@@ -75,5 +75,16 @@ and a stage without global routing has no overflow or DRC count.
      - not routed
      - 6,839.0
      - top-place-2.rst
+   * - top-cts-1
+     - 9f41a94
+     - dingo_cpr
+     - clock tree, repair, global route
+     - -235.1
+     - -27,664.8
+     - +4.8
+     - 5,888 congested areas
+     - not routed
+     - 7,687.3
+     - top-cts-1.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

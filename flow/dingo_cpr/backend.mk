@@ -1,0 +1,44 @@
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW = 20
+export CTS_MAX_SLEW = 45
+export CTS_DELAY_BUF = BUFx2_ASAP7_75t_L
+export CTS_DELAY_CHAIN_MAX = 16
+CTS_TCL = flow/dingo_cpr/cts.tcl
+
+# repair behind the tree
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl
+export ROUTE_LAYER_ADJUSTMENT = 0.2
+export DETAILED_ROUTE_ITERATIONS = 64
+
+# fill
+export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+
+# final database and views
+export FINAL_CORNERS = slow typical fast
+
+# GDS
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# clock arrivals by corner, one corner a session, with the tile's mean insertion delay at its registers
+export TILE_INSERTION = slow 142.9 typical 103.9 fast 81.8
+CLOCK_SKEW_STAGE ?= 4_2_cts_repair
+
+.PHONY: clock-skew
+clock-skew: private NUM_CORES = 4
+clock-skew: $(BUILD)/$(CLOCK_SKEW_STAGE).odb
+	for corner in slow typical fast; do \
+	  CORNERS=$$corner LAYOUT_INPUT=$< LAYOUT_OUTPUT=$(BUILD)/$(CLOCK_SKEW_STAGE) \
+	    CLOCK_SKEW_REPORT=$(LAYOUT_REPORTS)/$(CLOCK_SKEW_STAGE).skew.$$corner.rpt \
+	    $(call layout,flow/dingo_cpr/clock_skew.tcl,$(LOGS)/$(CLOCK_SKEW_STAGE).skew.$$corner.log) > /dev/null \
+	    || { tail -n 20 $(LOGS)/$(CLOCK_SKEW_STAGE).skew.$$corner.log; exit 1; }; \
+	  cat $(LAYOUT_REPORTS)/$(CLOCK_SKEW_STAGE).skew.$$corner.rpt; \
+	done
