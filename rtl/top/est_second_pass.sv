@@ -16,8 +16,10 @@ module est_second_pass (
   logic [3:0][9:0]  coef_sin;
   logic [3:0][19:0] product_i;
   logic [3:0][19:0] product_q;
-  logic [25:0]      quad_sum_i;
-  logic [25:0]      quad_sum_q;
+  logic [21:0]      quad_sum_i;
+  logic [21:0]      quad_sum_q;
+  logic [21:0]      partial_i;
+  logic [21:0]      partial_q;
   logic [25:0]      base_i;
   logic [25:0]      base_q;
 
@@ -59,18 +61,25 @@ module est_second_pass (
     quad_sum_i = '0;
     quad_sum_q = '0;
     for (int j = 0; j < 4; j++) begin
-      quad_sum_i = quad_sum_i + {{6{product_i[j][19]}}, product_i[j]};
-      quad_sum_q = quad_sum_q + {{6{product_q[j][19]}}, product_q[j]};
+      quad_sum_i = quad_sum_i + {{2{product_i[j][19]}}, product_i[j]};
+      quad_sum_q = quad_sum_q + {{2{product_q[j][19]}}, product_q[j]};
     end
   end
 
+  // partial sum
+  always_ff @(posedge clk) begin
+    partial_i <= quad_sum_i;
+    partial_q <= quad_sum_q;
+  end
+
+  // accumulate
   assign base_i = head ? '0 : sum_i;
   assign base_q = head ? '0 : sum_q;
 
   always_ff @(posedge clk) begin
     if (accumulate) begin
-      sum_i <= base_i + quad_sum_i;
-      sum_q <= base_q + quad_sum_q;
+      sum_i <= base_i + {{4{partial_i[21]}}, partial_i};
+      sum_q <= base_q + {{4{partial_q[21]}}, partial_q};
     end
   end
 

@@ -54,10 +54,12 @@ module freq_estimator
   logic [25:0]     diff_q;
   logic [25:0]     phasor_i;
   logic [25:0]     phasor_q;
-  logic [3:0]      stage_valid;
-  logic [3:0]      stage_first;
-  logic [3:0]      stage_head;
-  logic [3:0]      stage_last;
+  logic [4:0]      stage_valid;
+  logic [4:0]      stage_first;
+  logic [4:0]      stage_head;
+  logic [4:0]      stage_last;
+  logic            first_ready;
+  logic            second_ready;
   logic            sum_ready;
   logic            sum_first;
   logic [31:0]     cordic_x;
@@ -171,6 +173,11 @@ module freq_estimator
   end
 
   // stage flags
+  // the second pass sums one stage later than the first, after its partial
+  // sum of the four lanes
+  assign first_ready = stage_valid[3] && stage_first[3] && stage_last[3];
+  assign second_ready = stage_valid[4] && !stage_first[4] && stage_last[4];
+
   always_ff @(posedge clk) begin
     if (reset || cancel) begin
       stage_valid <= '0;
@@ -180,12 +187,12 @@ module freq_estimator
       sum_ready <= 1'b0;
       sum_first <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[2:0], run_first || run_second};
-      stage_first <= {stage_first[2:0], run_first};
-      stage_head <= {stage_head[2:0], count == 7'd0};
-      stage_last <= {stage_last[2:0], count_last};
-      sum_ready <= stage_valid[3] && stage_last[3];
-      sum_first <= stage_first[3];
+      stage_valid <= {stage_valid[3:0], run_first || run_second};
+      stage_first <= {stage_first[3:0], run_first};
+      stage_head <= {stage_head[3:0], count == 7'd0};
+      stage_last <= {stage_last[3:0], count_last};
+      sum_ready <= first_ready || second_ready;
+      sum_first <= first_ready;
     end
   end
 
@@ -205,8 +212,8 @@ module freq_estimator
     .z_i        (z_i),
     .z_q        (z_q),
     .angle      (lane_angle),
-    .accumulate (stage_valid[3] && !stage_first[3]),
-    .head       (stage_head[3]),
+    .accumulate (stage_valid[4] && !stage_first[4]),
+    .head       (stage_head[4]),
     .sum_i      (phasor_i),
     .sum_q      (phasor_q)
   );
