@@ -86,5 +86,16 @@ and a stage without global routing has no overflow or DRC count.
      - not routed
      - 7,687.3
      - top-cts-1.rst
+   * - top-place-3
+     - 3009a8a
+     - dingo_cpr
+     - global placement and repair
+     - +20.4
+     - 0
+     - -9.2 (no hold repair yet)
+     - not routed
+     - not routed
+     - 7,365.9
+     - top-place-3.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

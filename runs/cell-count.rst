@@ -21,6 +21,10 @@ aside; the top's count leaves out its 20 macros).
      - 29,300
      - 46,109
      - 46,886
+   * - dingo_cpr, own cells, after the estimator split (top-place-3)
+     - 31,783
+     - 50,538
+     - 51,448
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +42,7 @@ aside; the top's count leaves out its 20 macros).
      - 274,678
      - 128,322
 
+With the estimator split the total for N = 16 is 279,240 (top-place-3).
 The top's own count was taken with 16 tiles; with fewer, the selection tree
 and the broadcast buffers shrink, so the totals for 12 and 14 are upper
 estimates. N = 16 is nearest and is kept, as the specification plans. The
