@@ -120,7 +120,7 @@ $(BUILD)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
 MACRO_VIEW_TARGET ?= views-final
 ifneq ($(MACRO_VIEWS),)
 $(MACRO_VIEWS) &: FORCE
-	$(MAKE) LEVEL=$(MACRO_LEVEL) $(MACRO_VIEW_TARGET)
+	$(MAKE) LEVEL=$(MACRO_LEVEL) BUILD=build/$(MACRO_LEVEL) $(MACRO_VIEW_TARGET)
 endif
 
 # picture of the last stage, from its DEF

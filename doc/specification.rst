@@ -593,7 +593,7 @@ hold no cells.
     +------+------+------+------+------+------+------+------+
     | T0   | T1   | T2   | T3   | T4   | T5   | T6   | T7   |  R0
     +------+------+------+------+------+------+------+------+
-    | in  preamble  estimator  regs | SRAM x4  phase  bc  L4 | unwrap out |
+    | in SRAM x4  preamble  estimator  regs  phase  bc  L4  unwrap  out |
     +------+------+------+------+------+------+------+------+
     | T8   | T9   | T10  | T11  | T12  | T13  | T14  | T15  |  MX
     +------+------+------+------+------+------+------+------+
@@ -601,9 +601,12 @@ hold no cells.
 
 Selection level 1 sits under each column between its two tiles' pins,
 levels 2 and 3 between columns, level 4 near the centre, and the result runs
-east through the unwrap to the output registers at the pins. The SRAMs face
-their pins to the logic that drives them, with hold buffers in the row
-strips. The broadcast root sits at the centre, so no tile pin is more than
+east through the unwrap to the output registers at the pins. The SRAMs
+stand in a row at the west end of the spine, next to the input stage that
+writes them, with their pins facing west and hold buffers in the gaps and
+strips beside them. They block M1 to M4, and a row in the middle of the
+spine left only M6 for the broadcast and selection nets that cross the
+centre, so global routing overflowed there (runs top-cts-1 and top-cts-2). The broadcast root sits at the centre, so no tile pin is more than
 about 400 um from it.
 
 The tile's pins lie on its spine-facing edge, on M5 (M3 where M5 is full),

@@ -97,5 +97,16 @@ and a stage without global routing has no overflow or DRC count.
      - not routed
      - 7,365.9
      - top-place-3.rst
+   * - top-cts-2
+     - 3009a8a
+     - dingo_cpr
+     - SRAMs west, clock tree, repair, global route
+     - +10.1
+     - 0
+     - +6.1
+     - 6 tracks
+     - not routed
+     - 8,341.3
+     - top-cts-2.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

@@ -99,9 +99,10 @@ foreach entry $tiles {
   $inst setPlacementStatus FIRM
 }
 
-# SRAMs: a row at the middle, pins west, gaps wide enough for tapped rows and their hold buffers
-set span [expr {[llength $srams] * $sram_width + ([llength $srams] - 1) * $::env(SRAM_GAP)}]
-set x [expr {$die_width / 2.0 - $::env(SRAM_CENTRE_OFFSET) - $span}]
+# SRAMs: a row at the west end of the spine, pins west toward the input stage, gaps wide enough for tapped rows
+# they block M1 to M4, so the row stays clear of the middle, where the broadcast, selection and phase logic would
+# have only M6 to cross it; soft blockages over its gaps and strips made global routing overflow far more
+set x [expr {[lindex $core 0] + $::env(SRAM_WEST_OFFSET)}]
 set y [expr {($spine_bottom + $spine_top - $sram_height) / 2.0}]
 set y [expr {round($y / $::env(SRAM_GRID_Y)) * $::env(SRAM_GRID_Y)}]
 foreach inst $srams {
