@@ -25,3 +25,9 @@ uncertainty_ns = [0.008, 0.027]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# outline at the specification's 58% utilization: the routed cell area of
+# 1,988.2 um2 over 0.58, in a core with a 1.08 um margin on every side
+[[goal]]
+figure = "die_area_um2"
+max = 3700
