@@ -21,11 +21,6 @@ module phase_accumulator
   logic [ACC_BITS-1:0]               seed_5;
   logic [ACC_BITS-1:0]               seed_7;
   logic [ACC_BITS-1:0]               freq_1;
-  logic [ACC_BITS-1:0]               freq_3;
-  logic [ACC_BITS-1:0]               freq_5;
-  logic [ACC_BITS-1:0]               freq_7;
-  logic [ACC_BITS-1:0]               base;
-  logic [SYMBOLS-1:0][ACC_BITS-1:0]  offset;
   logic [SYMBOLS-1:0][ACC_BITS-1:0]  symbol_phase;
 
   // odd multiples of F, a cycle after the estimate
@@ -49,7 +44,7 @@ module phase_accumulator
     seed_7 <= (seed_freq << 3) - seed_freq;
   end
 
-  // the burst keeps its own copy, since the next estimate can arrive while it is sent
+  // the burst keeps its own step, since the next estimate can arrive while it is sent
   clock_gate u_seed_gate (
     .clk       (clk),
     .enable    (burst_first || reset),
@@ -59,32 +54,30 @@ module phase_accumulator
 
   always_ff @(posedge seed_clk) begin
     freq_1 <= seed_freq;
-    freq_3 <= seed_3;
-    freq_5 <= seed_5;
-    freq_7 <= seed_7;
     quadrant <= seed_quadrant;
   end
 
-  // phase of symbol 0 of the word in the read register
-  always_ff @(posedge clk) begin
-    if (burst_first)
-      base <= seed_remainder;
-    else if (read_valid)
-      base <= base + (freq_1 << 3);
-  end
+  // each symbol keeps its own phase register, so that the broadcast register reads a flop and no adder;
+  // symbol j starts at the remainder plus j F and steps by 8 F a word
+  logic [SYMBOLS-1:0][ACC_BITS-1:0] start_offset;
 
-  // symbol j adds j F
-  assign offset[0] = '0;
-  assign offset[1] = freq_1;
-  assign offset[2] = freq_1 << 1;
-  assign offset[3] = freq_3;
-  assign offset[4] = freq_1 << 2;
-  assign offset[5] = freq_5;
-  assign offset[6] = freq_3 << 1;
-  assign offset[7] = freq_7;
+  assign start_offset[0] = '0;
+  assign start_offset[1] = seed_freq;
+  assign start_offset[2] = seed_freq << 1;
+  assign start_offset[3] = seed_3;
+  assign start_offset[4] = seed_freq << 2;
+  assign start_offset[5] = seed_5;
+  assign start_offset[6] = seed_3 << 1;
+  assign start_offset[7] = seed_7;
 
   for (genvar j = 0; j < SYMBOLS; j++) begin : g_symbol
-    assign symbol_phase[j] = base + offset[j];
+    always_ff @(posedge clk) begin
+      if (burst_first)
+        symbol_phase[j] <= seed_remainder + start_offset[j];
+      else if (read_valid)
+        symbol_phase[j] <= symbol_phase[j] + (freq_1 << 3);
+    end
+
     assign phase[j] = symbol_phase[j][ACC_BITS-1 -: PHASE_BITS];
   end
 
