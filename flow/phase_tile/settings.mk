@@ -7,6 +7,9 @@ export SYNTH_BLACKBOXES =
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.693
 export CORE_MARGIN = 1.08
+# resized from the routed cell area of tile-signoff-1 (1,988.2 um2), with the pin edge's 1,338 sites kept
+export CORE_SITES = 1338
+export ROUTED_CELL_AREA = 1988.2
 export SCAN_SWAP_AREA = 0.073
 export LAYOUT_GROWTH = 15
 export IO_PLACER_V = M5 M3
