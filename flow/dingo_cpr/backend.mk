@@ -12,7 +12,9 @@ CTS_TCL = flow/dingo_cpr/cts.tcl
 
 # repair behind the tree
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 6
+# no hold margin of its own: the repair's timing already takes what switching neighbours take from early edges,
+# and 1,761 of 3,087 endpoints that missed hold after the tree missed only a 6 ps margin (top-cts-3)
+export HOLD_SLACK_MARGIN = 0
 
 # routing
 GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl
@@ -25,8 +27,11 @@ export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_A
 # final database and views
 export FINAL_CORNERS = slow typical fast
 
-# GDS
+# GDS, with the tile's layout merged; the kit's SRAM has an abstract and no layout, so its cell stays empty
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES += build/phase_tile/6_final.gds
+export GDS_ALLOW_EMPTY = $(SRAM_MASTER)
+$(BUILD)/6_final.gds: build/phase_tile/6_final.gds
 
 # clock arrivals by corner, one corner a session, with the tile's mean insertion delay at its registers
 export TILE_INSERTION = slow 142.9 typical 103.9 fast 81.8
@@ -42,3 +47,13 @@ clock-skew: $(BUILD)/$(CLOCK_SKEW_STAGE).odb
 	    || { tail -n 20 $(LOGS)/$(CLOCK_SKEW_STAGE).skew.$$corner.log; exit 1; }; \
 	  cat $(LAYOUT_REPORTS)/$(CLOCK_SKEW_STAGE).skew.$$corner.rpt; \
 	done
+
+# hold buffers by the pins they feed and by place
+HOLD_STAGE ?= 5_1_grt
+.PHONY: hold-buffers
+hold-buffers: $(BUILD)/$(HOLD_STAGE).odb
+	CORNERS=fast LAYOUT_INPUT=$< LAYOUT_OUTPUT=$(BUILD)/$(HOLD_STAGE) \
+	  HOLD_BUFFER_REPORT=$(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt \
+	  $(call layout,flow/dingo_cpr/hold_buffers.tcl,$(LOGS)/$(HOLD_STAGE).hold_buffers.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/$(HOLD_STAGE).hold_buffers.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt
