@@ -37,7 +37,7 @@ STAMP := flow/stamp.sh
 .DELETE_ON_ERROR:
 
 .PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
-        check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top FORCE
+        check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top signoff FORCE
 FORCE:
 
 # levels
@@ -126,9 +126,10 @@ endif
 # picture of the last stage, from its DEF
 image: $(LAST_STAGE).png
 
-$(LAST_STAGE).png: $(LAST_STAGE).odb flow/scripts/image.tcl
-	LAYOUT_DEF=$(LAST_STAGE).def LAYOUT_IMAGE=$@ openroad -no_init -no_splash -exit flow/scripts/image.tcl \
-	  > $(LOGS)/image.log 2>&1
+# of any stage, as make LEVEL=... build/LEVEL/5_1_grt.png
+$(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/image.tcl
+	LAYOUT_DEF=$(BUILD)/$*.def LAYOUT_IMAGE=$@ openroad -no_init -no_splash -exit flow/scripts/image.tcl \
+	  > $(LOGS)/image.$*.log 2>&1
 
 # the placed design against the floorplan and scan targets
 CHECKED_DEF ?= $(LAST_STAGE).def
@@ -171,6 +172,21 @@ ci-signoff-tile ci-signoff-top: ci-signoff-%:
 
 # clock tree, routing and the final views
 -include flow/backend.mk
+
+# the whole sign-off from the committed sources: the tile to GDS and views, then the top; the sign-off command on
+# each level, the own checks of the targets it does not measure, and the views for integration; a level that fails
+# does not stop the rest, and the target fails if any step did
+signoff:
+	@mkdir -p build/logs
+	status=0; \
+	$(MAKE) LEVEL=phase_tile gds views-final image-final || status=1; \
+	$(MAKE) LEVEL=phase_tile signoff-level || status=1; \
+	$(MAKE) LEVEL=dingo_cpr gds image-final || status=1; \
+	$(MAKE) LEVEL=dingo_cpr signoff-level || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) LEVEL=phase_tile handoff || status=1; \
+	$(MAKE) LEVEL=dingo_cpr handoff || status=1; \
+	echo "make signoff: exit $$status"; exit $$status
 
 # own bench: cycles from a tile's output register to the dm_ port, at most 8
 latency:

@@ -8,7 +8,7 @@ GLOBAL_ROUTE_TCL ?= flow/scripts/global_route.tcl
 BACKEND_SETTINGS := flow/$(LEVEL)/backend.mk tools/backend.mk $(BACKEND_HOOK) \
   flow/scripts/backend.tcl flow/scripts/clock_report.tcl
 
-.PHONY: cts cts-repair global-route route fill final gds views-final image-final signoff-tile
+.PHONY: cts cts-repair global-route route fill final gds views-final image-final signoff-level handoff
 
 $(eval $(call stage,4_1_cts,$(BUILD)/3_3_repair.odb,$(CTS_TCL),$(BACKEND_SETTINGS)))
 $(eval $(call stage,4_2_cts_repair,$(BUILD)/4_1_cts.odb,flow/scripts/cts_repair.tcl,$(BACKEND_SETTINGS)))
@@ -63,11 +63,30 @@ views-final: $(BUILD)/6_final.odb
 # picture of the routed tile, from its DEF
 image-final: $(BUILD)/6_final.png
 
-$(BUILD)/6_final.png: $(BUILD)/6_final.odb flow/scripts/image.tcl
-	LAYOUT_DEF=$(BUILD)/6_final.def LAYOUT_IMAGE=$@ openroad -no_init -no_splash -exit flow/scripts/image.tcl \
-	  > $(LOGS)/6_image.log 2>&1
 
-# sign-off of the routed tile, which runs alone on the machine
-signoff-tile: $(BUILD)/6_final.gds
+# sign-off of the routed level, which runs alone on the machine
+signoff-level: $(BUILD)/6_final.gds
 	signoff run signoff/$(DESIGN_NAME).toml -j 4 --out build/signoff/$(DESIGN_NAME) > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -n 60 $(LOGS)/signoff.log; exit $$status
+
+# views for chip integration, from the final database: GDS with every cell's layout merged, abstract, Liberty and
+# SPEF at each corner, the netlist without and with the physical cells, and each mode's constraints as read
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES = func shift
+
+handoff: $(BUILD)/6_final.gds views-final
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(BUILD)/$(DESIGN_NAME).lef $(HANDOFF)/$(DESIGN_NAME).lef
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN_NAME).v
+	for corner in $(FINAL_CORNERS); do \
+	  cp $(BUILD)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF)/$(DESIGN_NAME)_$$corner.lib; \
+	  cp $(BUILD)/6_final.spef $(HANDOFF)/$(DESIGN_NAME)_$$corner.spef; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  CORNERS=typical LAYOUT_INPUT=$(BUILD)/6_final.odb SDC_FILE=constraints/$(DESIGN_NAME).$$mode.sdc \
+	    HANDOFF_NETLIST=$(HANDOFF)/$(DESIGN_NAME).physical.v HANDOFF_SDC=$(HANDOFF)/$(DESIGN_NAME).$$mode.sdc \
+	    $(call layout,flow/scripts/handoff.tcl,$(LOGS)/handoff.$$mode.log) > /dev/null \
+	    || { tail -n 20 $(LOGS)/handoff.$$mode.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)

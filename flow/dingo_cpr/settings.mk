@@ -61,3 +61,6 @@ export SCAN_CLOCK_CHAINS = axi_clk:1 clk:15
 export EQUIVALENCE_CLOCKS = clk axi_clk
 export EQUIVALENCE_CONSTANTS = scan_en=0
 export EQUIVALENCE_REMOVED = scan_out
+
+# abstract
+export ABSTRACT_SDC = constraints/dingo_cpr.views.sdc
