@@ -564,28 +564,39 @@ without the next burst.
 Floorplan
 ---------
 
-The tile core is sized from its projected final cell area at 58%
-utilization. The trial synthesis gives the cell area, the swap to scan
-flops adds 0.073 um2 a flop, and clock tree and repair add about 15%. The
-first placement replaces the projection, and the core is resized from it.
+The tile core was first sized from its projected final cell area at 58%
+utilization: the trial synthesis gives the cell area, the swap to scan flops
+adds 0.073 um2 a flop, and clock tree and repair add about 15%. Routed, that
+core (72.25 by 50.22 um) was 55.2% full, because tree and repair added less
+than allowed. The core is now sized from the routed cell area of that run
+(1,988.2 um2): it keeps its width of 1,338 sites, so the pins keep their
+pitch along the bottom edge, and takes the 176 rows that bring the routed
+area nearest 58% (57.9%). The tile core is 72.252 by 47.520 um and its die
+74.412 by 49.680 um (3,697 um2, against the limit of 3,700 um2).
 
 The top is about a 4:1 rectangle. Two rows of N/2 tiles lie on either side
 of a spine that runs west to east. With channels c of at most 12 um, spine
 height s, tile width w and height h, the width (N/2) w + (N/2 - 1) c equals
 four times the height 2h + s.
 
-The first placement set the figures. The tile's projected final area
-(1,712 um2 after synthesis, 0.073 um2 for each of 1,539 scan flops, and 15%
-for tree and repair) gives a core of 72.25 by 50.22 um at 58%, and a die of
-74.41 by 52.38 um; routed, the tile is 54.9% full. The tiles stand at a
-pitch of 82.51 um, on the common grid of their pin layers, so the channels
-are 8.1 um and the die is 652.0 um wide. The spine takes the larger of what
-its own cells need at 58% (21.5 um over the die's width) and what the
-SRAMs need with their halos and row strips (54 um), and a band of 8 rows
-along each tile row, so it is 58.3 um high and the die is 652.0 by
-163.1 um, 4.0 to 1. The north row is placed R0 with its pins facing down,
-the south row MX with its pins facing up, and the channels between tiles
-hold no cells.
+The tiles stand at a pitch of 82.512 um, on the common grid of their pin
+layers, so the channels are 8.100 um and the die is 651.996 um wide. The
+spine takes the larger of what its own cells need at 58% (23.1 um over the
+die's width) and what the SRAMs need with their halos and row strips
+(42 + 2 x 2 + 2 x 4 = 54 um), and a band of 8 rows along each tile row, so
+it is 58.32 um high and the die is 651.996 by 157.680 um, 4.13 to 1. The
+north row is placed R0 with its pins facing down, the south row MX with its
+pins facing up, and the channels between tiles hold no cells.
+
+The four SRAMs stand in one row at the west end of the spine, the first
+24 um from the core's west edge and the others 20 um apart, with their pins
+facing west toward the input stage. The SRAMs block M1 to M4. In the middle
+of the spine, where the plan first put them, they stood where the broadcast,
+the selection levels and the phase accumulator meet, and global routing
+there left 479 tracks of overflow over the second and third SRAM; at the west
+end only the two outer columns' nets, the input stage's data and the read
+data pass them, and the overflow fell to 6 tracks with 10 ps more setup
+slack (layout run top-cts-2).
 
 .. code-block:: text
 
