@@ -41,3 +41,77 @@ four-state: $(CHECKS)/cells.v
 	$(call netlist_simulate,$(CHECKS)/four_state/files.f,$(LEVEL)_four_state,$(CHECKS)/four_state/four_state.log); \
 	  status=$$?; grep -E 'FOUR-STATE|X or Z|edges|burst words|^word' $(CHECKS)/four_state/four_state.log; \
 	  test $$status -eq 0 && grep -q 'FOUR-STATE PASS' $(CHECKS)/four_state/four_state.log
+
+.PHONY: flat-timing hierarchy-skew slvt-share tile-utilization tile-channels own-checks
+
+# final views of this level and of the tile it places
+FINAL ?= $(BUILD)/6_final
+MACRO_FINAL ?= build/$(MACRO_LEVEL)/6_final
+FLAT_CORNERS = slow fast
+FLAT_MODES = func shift
+SKEW_CORNERS = slow typical fast
+FLAT_CONSTRAINTS ?= constraints/$(DESIGN_NAME)
+SKEW_LIMIT = 100
+SKEW_TARGET = 40
+flat_inputs = TILE_NETLIST=$(MACRO_FINAL).v TILE_SPEF=$(MACRO_FINAL).spef TOP_NETLIST=$(FINAL).v TOP_SPEF=$(FINAL).spef \
+  FLAT_MACRO_LIB_FILES="$(if $(SRAM_MASTER),$(LIB_DIR)/$(SRAM_MASTER).lib)"
+need_tiles = @test -n "$(MACRO_LEVEL)" || { echo "$@: runs on a level that places tiles (LEVEL=dingo_cpr)"; exit 1; }
+
+flat-timing hierarchy-skew: private NUM_CORES = 4
+
+# both levels flat, one session for each corner and mode
+flat-timing:
+	$(need_tiles)
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  report=$(CHECKS)/flat_timing/flat_timing.$$corner.$$mode.rpt; log=$(CHECKS)/flat_timing/$$corner.$$mode.log; \
+	  rm -f $$report; \
+	  CORNER=$$corner MODE=$$mode FLAT_SDC=$(FLAT_CONSTRAINTS).$$mode.sdc FLAT_REPORTS=$(CHECKS)/flat_timing $(flat_inputs) \
+	    $(call layout,flow/checks/flat_timing.tcl,$$log) > /dev/null; result=$$?; \
+	  if test -f $$report; then cat $$report; else tail -n 20 $$log; fi; \
+	  test $$result -eq 0 -a -f $$report || { echo "FAIL  $$corner $$mode, see $$log"; status=1; }; echo; \
+	done; done; exit $$status
+
+# clock arrivals at every register of both levels and at the SRAMs, one session for each corner
+hierarchy-skew:
+	$(need_tiles)
+	@mkdir -p $(CHECKS)/skew
+	@status=0; for corner in $(SKEW_CORNERS); do \
+	  report=$(CHECKS)/skew/hierarchy_skew.$$corner.rpt; log=$(CHECKS)/skew/$$corner.log; \
+	  rm -f $$report; \
+	  CORNER=$$corner MODE=func FLAT_SDC=$(FLAT_CONSTRAINTS).func.sdc FLAT_REPORTS=$(CHECKS)/skew $(flat_inputs) \
+	    SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TARGET=$(SKEW_TARGET) \
+	    $(call layout,flow/checks/hierarchy_skew.tcl,$$log) > /dev/null; result=$$?; \
+	  if test -f $$report; then cat $$report; else tail -n 20 $$log; fi; \
+	  test $$result -eq 0 -a -f $$report || { echo "FAIL  $$corner, see $$log"; status=1; }; echo; \
+	done; exit $$status
+
+# DEF checks of the final layout
+slvt-share:
+	@mkdir -p $(CHECKS)
+	python3 flow/checks/slvt_share.py --def $(FINAL).def > $(CHECKS)/slvt_share.log; \
+	  status=$$?; cat $(CHECKS)/slvt_share.log; exit $$status
+
+tile-utilization:
+	@test -z "$(MACRO_LEVEL)" || { echo "$@: runs on the tile (LEVEL=phase_tile)"; exit 1; }
+	@mkdir -p $(CHECKS)
+	python3 flow/checks/tile_utilization.py --def $(FINAL).def > $(CHECKS)/tile_utilization.log; \
+	  status=$$?; cat $(CHECKS)/tile_utilization.log; exit $$status
+
+tile-channels:
+	$(need_tiles)
+	@mkdir -p $(CHECKS)
+	python3 flow/checks/tile_channels.py --def $(FINAL).def > $(CHECKS)/tile_channels.log; \
+	  status=$$?; cat $(CHECKS)/tile_channels.log; exit $$status
+
+# every own check of both levels, each run to its end, with a table of results
+OWN_CHECKS = phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
+  dingo_cpr:flat-timing dingo_cpr:hierarchy-skew dingo_cpr:slvt-share dingo_cpr:tile-channels \
+  dingo_cpr:scan-shift dingo_cpr:four-state dingo_cpr:latency
+
+own-checks:
+	@results=; status=0; for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory LEVEL=$${check%%:*} $${check#*:}; then result=pass; else result=FAIL; status=1; fi; \
+	  results="$$results$$(printf '%-11s %-17s %s' $${check%%:*} $${check#*:} $$result)\n"; \
+	done; printf "\nown checks\n$$results"; exit $$status
