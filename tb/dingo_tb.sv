@@ -56,6 +56,8 @@ module dingo_tb;
   logic [151:0] transfer [MAX_TRANSFERS];
   int write_list [MAX_TRANSFERS];
   int read_list [MAX_TRANSFERS];
+  bit write_response_at [MAX_CYCLES];
+  bit read_response_at [MAX_CYCLES];
 
   // run state is set at its declaration rather than in the run process,
   // because the simulator's lifetime optimization folded counters cleared
@@ -89,7 +91,7 @@ module dingo_tb;
   int expected_word = 0;
 
   // master queues
-  bit axi_reset_seen = 0;
+  bit axi_known = 0;
   bit write_raised = 0;
   bit read_raised = 0;
   int write_accepted = 0;
@@ -111,6 +113,11 @@ module dingo_tb;
 
   function automatic int field_h(int index);
     return int'(transfer[index][119:88]);
+  endfunction
+
+  // the register file's synchronized reset as the AXI edge e sees it
+  function automatic bit file_in_reset(int e);
+    return e >= 4 && !stim_at(e - 4)[134];
   endfunction
 
   task automatic fault(int c, string text);
@@ -163,6 +170,8 @@ module dingo_tb;
 
     foreach (write_list[t]) write_list[t] = 0;
     foreach (read_list[t]) read_list[t] = 0;
+    foreach (write_response_at[c]) write_response_at[c] = 0;
+    foreach (read_response_at[c]) read_response_at[c] = 0;
 
     if (!readable({folder, "stim.hex"}) || !readable({folder, "dm.hex"}) || !readable({folder, "axi.hex"})) begin
       $display("case %s: stim.hex, dm.hex or axi.hex missing in %s", case_name, folder);
@@ -211,9 +220,14 @@ module dingo_tb;
         $display("case %s: transfer %0d has E %0d and H %0d", case_name, t, field_e(t), field_h(t));
         setup_errors++;
       end
+      if (field_h(t) + 2 >= MAX_CYCLES) begin
+        $display("case %s: transfer %0d is answered after the bench's arrays", case_name, t);
+        setup_errors++;
+        continue;
+      end
       case (transfer[t][87:84])
-        4'd1: begin write_list[writes] = t; writes++; end
-        4'd2: begin read_list[reads] = t; reads++; end
+        4'd1: begin write_list[writes] = t; writes++; write_response_at[field_h(t) + 2] = 1; end
+        4'd2: begin read_list[reads] = t; reads++; read_response_at[field_h(t) + 2] = 1; end
         default: begin
           $display("case %s: transfer %0d has op %0d", case_name, t, transfer[t][87:84]);
           setup_errors++;
@@ -370,14 +384,32 @@ module dingo_tb;
   // AXI edge
   task automatic axi_edge(int e);
     int index;
-    bit write_pending;
-    bit read_pending;
+    bit in_reset;
+    bit want_bvalid;
+    bit want_rvalid;
+    bit want_write_ready;
+    bit want_read_ready;
 
-    // conservative window in which the synchronized reset has surely acted
-    if (e >= 6 && !stim_at(e - 2)[134] && !stim_at(e - 4)[134] && !stim_at(e - 6)[134]) begin
-      axi_reset_seen = 1;
-      assert (!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid)
-        else axi_fault(e, "ready or response valid during the register-file reset");
+    // outputs are known once the synchronized reset has acted on the response flags
+    in_reset = file_in_reset(e);
+    if (!axi_known)
+      axi_known = in_reset && file_in_reset(e - 2);
+    if (!axi_known)
+      return;
+
+    // handshake outputs at every AXI edge, with bready and rready held high
+    want_bvalid = e < MAX_CYCLES && write_response_at[e];
+    want_rvalid = e < MAX_CYCLES && read_response_at[e];
+    want_write_ready = !in_reset && !want_bvalid;
+    want_read_ready = !in_reset && !want_rvalid;
+    if ({axi_awready, axi_wready, axi_bvalid} !== {want_write_ready, want_write_ready, want_bvalid})
+      axi_fault(e, $sformatf("awready %b, wready %b, bvalid %b, expected %b, %b, %b", axi_awready, axi_wready,
+                             axi_bvalid, want_write_ready, want_write_ready, want_bvalid));
+    if ({axi_arready, axi_rvalid} !== {want_read_ready, want_rvalid})
+      axi_fault(e, $sformatf("arready %b, rvalid %b, expected %b, %b", axi_arready, axi_rvalid,
+                             want_read_ready, want_rvalid));
+
+    if (in_reset) begin
       if (write_answered < write_accepted || read_answered < read_accepted)
         $display("AXI edge %0d: register-file reset drops %0d write and %0d read responses", e,
                  write_accepted - write_answered, read_accepted - read_answered);
@@ -387,14 +419,6 @@ module dingo_tb;
     end
 
     // write channel
-    write_pending = axi_bvalid || write_answered < write_accepted;
-    if (axi_reset_seen) begin
-      assert (axi_awready === axi_wready)
-        else axi_fault(e, "awready and wready differ");
-      assert (!(axi_awready && write_pending))
-        else axi_fault(e, "awready while a write response is pending");
-    end
-
     if (axi_bvalid) begin
       if (write_answered < write_accepted) begin
         index = write_list[write_answered];
@@ -402,8 +426,6 @@ module dingo_tb;
           else axi_fault(e, $sformatf("write to 0x%02h: bresp %0d, expected %0d",
                                       transfer[index][71:64], axi_bresp, transfer[index][83:80]));
         write_answered++;
-      end else if (axi_reset_seen) begin
-        axi_fault(e, "bvalid with no write outstanding");
       end
     end
 
@@ -421,11 +443,6 @@ module dingo_tb;
     end
 
     // read channel
-    read_pending = axi_rvalid || read_answered < read_accepted;
-    if (axi_reset_seen)
-      assert (!(axi_arready && read_pending))
-        else axi_fault(e, "arready while read data is pending");
-
     if (axi_rvalid) begin
       if (read_answered < read_accepted) begin
         index = read_list[read_answered];
@@ -436,8 +453,6 @@ module dingo_tb;
           else axi_fault(e, $sformatf("read of 0x%02h: rdata 0x%08h, expected 0x%08h",
                                       transfer[index][71:64], axi_rdata, transfer[index][31:0]));
         read_answered++;
-      end else if (axi_reset_seen) begin
-        axi_fault(e, "rvalid with no read outstanding");
       end
     end
 

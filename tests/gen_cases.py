@@ -339,7 +339,10 @@ def resets(model):
         "while a burst is leaving, eq_start at r1 - 1, r1, r1 + 1, r1 + 2 and r1 + 3",
         "for releases r1 of successive resets, an eq_start at r1 + 1 right after a",
         "reset that cut a burst, both resets together with an eq_start and AXI",
-        "accesses at the first edge after them, and reads during the resets.",
+        "accesses at the first edge after them, reads during the resets, and core",
+        "resets while a burst is broadcast to the tiles, before the last word of its",
+        "preamble segment and one word into its payload segment (when its first two",
+        "words have left).",
     ])
     case.begin()
 
@@ -390,10 +393,23 @@ def resets(model):
     case.configure(at=1306, accepted=1312)
     case.burst(1400, 24, phase=75)
 
-    done = 1400 + 23 + LATENCY
+    # flushes inside window segments, the broadcast stopped before word 15 and word 17
+    for edge, word in ((1720, 15), (2040, 17)):
+        case.burst(edge, 20, check=None, phase=145)
+        case.hold_reset(edge + 256 + word, 4)
+    case.read(BURSTS_OUT, at=2340)
+    case.burst(2360, 24, phase=290)
+
+    done = 2360 + 23 + LATENCY
     case.read_counters(at=done + 4)
     case.read_estimate()
     case.run(model, done + 30)
+
+    for burst in case.result.bursts:
+        if burst.start in (1720, 2040):
+            sent = burst.killed - (burst.start + LATENCY - 15)
+            if not 0 < sent < len(burst.words):
+                raise RuntimeError(f"resets: the reset does not stop the broadcast of the burst at {burst.start}")
     return case
 
 
