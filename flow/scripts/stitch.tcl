@@ -222,6 +222,8 @@ foreach rule $::env(SCAN_CLOCK_CHAINS) {
       }
       if {$source eq "NULL"} break
       if {[[$source getMaster] isBlock]} {
+        # the net keeps the port's name once the port moves on, which a netlist written from the DEF reads as a second driver
+        $tied rename "scan_blocks_out_$chain"
         set previous $tied
         set tied NULL
         set threaded 1
