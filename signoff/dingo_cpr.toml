@@ -1,6 +1,9 @@
 include = "signoff/dingo_cpr.limits.toml"
 design = "design.json"
 
+# sixteen routed tiles in the layout
+patience = 3
+
 related_clocks = [["core_clk", "axi_clk"]]
 
 [[mode]]
@@ -29,11 +32,15 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-flop synchroniser in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the first synchroniser stage loads the scan chain, and the resets are not used"
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only, so bit 0 of each is 0 (dingo-cpr interface, AXI4-Lite slave)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words, and address bits [1:0] are ignored (dingo-cpr interface, AXI4-Lite slave)"
 
 [[inserted]]
 hold = { scan_en = 0 }
