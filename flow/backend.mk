@@ -33,7 +33,7 @@ $(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5
 # The technology file gets absolute LEF paths, since KLayout reads relative ones from the DEF's folder and would drop the vias.
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/klayout.lyt: $(KLAYOUT_TECH_FILE) flow/$(LEVEL)/backend.mk
+$(BUILD)/klayout.lyt: $(KLAYOUT_TECH_FILE) flow/backend.mk flow/$(LEVEL)/backend.mk
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $< > $@
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
