@@ -5,8 +5,15 @@ The architecture plan was reviewed before design work by reviewers who had
 no part in it and who were given only the requirements and the plan. Each
 finding below has a failing case that can be shown. R1 to R14 came from that
 review, R15 to R17 from a second reading of the plan. The fixes are in the
-dingo-cpr specification and the interface document. A row stays open until
-the test or run named in its last column exists and passes.
+dingo-cpr specification and the interface document.
+
+The last column names the test or run that covers a row and gives its
+state. A row is closed when that test exists, passes and covers the failing
+case in full, and a row closed in part says what is missing and which run
+will supply it. Bench runs are the cases of the top's testbench. The bench,
+the own checks, and the estimator's testbench and sweep were run on commit
+b5927e9. Layout runs carry the names of the run records: tile-signoff-2 is
+the resized tile, and top-signoff-1 the routed top built around it.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +33,9 @@ the test or run named in its last column exists and passes.
        path. A clear is a one-AXI-cycle request turned into one core-cycle
        pulse by edge detection. Clear against increment and reads during
        core reset are defined in the interface document.
-     - bench run ``counters`` (events on odd and even edges, clears during
-       traffic, a clear meeting an increment); open
+     - Bench run ``counters`` (events on odd and even edges, clears during
+       traffic, a clear meeting an increment, an event at the clear edge),
+       and ``resets`` for reads during a core reset. Closed by both runs.
    * - R2
      - The ``axi_clk`` tree is about 200 ps ahead of the core registers
        around the register file, so each of about 290 parameter bits needs
@@ -35,23 +43,40 @@ the test or run named in its last column exists and passes.
      - medium
      - The ``axi_clk`` tree is built to the insertion delay of those core
        registers, within 40 ps.
-     - own skew script at every corner; hold buffer count in the run
-       record; open (clock tree not yet built)
+     - Own skew script at every corner, and the hold buffer count in the run
+       record. Open. The ``axi_clk`` tree has been measured on estimated
+       wires alone, in top-cts-1 on the old floorplan (its registers within
+       6.8 ps of the 515 core registers beside them), and top-cts-2 ran no
+       skew report. The run records count hold buffers for the whole top, so
+       the padding on the register-file paths is not shown apart. A skew
+       check at every corner and the hold count on the routed top of
+       top-signoff-1 will close it.
    * - R3
      - A tile core sized from the synthesized area at 58% ends at 67 to 77%
        after the scan swap and repair.
      - medium
      - The core is sized from the projected final area (scan swap and about
        15% for tree and repair) and resized from the first placement.
-     - own floorplan check on the placed tile, in CI; open
+     - Own floorplan check on the placed tile, in CI. Closed by that check,
+       which holds the core to 58% after the scan swap and repair and passes
+       at 55.9% with taps on the tile placed for tile-signoff-2. The growth
+       from the clock tree on is measured but not checked. Routed, that tile
+       fills 57.9% of its core by cell area and 58.4% with taps, and its die
+       of 3,696.8 um2 meets the sign-off goal of at most 3,700 um2
+       (tile-signoff-2).
    * - R4
      - The floorplan arithmetic was wrong (712 um, not 726), an odd N leaves
        half a column, and four SRAMs fill a 60 um spine and leave no rows.
      - medium
      - N is 12, 14 or 16, chosen on placed cells; the spine is about 72 um
        with row strips beside the SRAMs; figures recomputed.
-     - own floorplan check (aspect, channels, macro and tile positions, pin
-       sides) in CI; cell count table at first placement; open
+     - Own floorplan check (aspect, channels, macro and tile positions, pin
+       sides) in CI, and the cell count table at first placement. Closed by
+       the check, which passes on the top of top-cts-2 (4.00 to 1, channels
+       of 8.1 um) and on the top placed around the resized tile for
+       top-signoff-1 (651.996 by 157.680 um, 4.13 to 1, within the 5%
+       allowed), and by the run record Cell count and the number of tiles
+       (N = 16 from tile-place-1 and top-place-1).
    * - R5
      - Tile 40% plus spine 60% of the period across the tile boundary
        leaves nothing for the 100 ps of skew allowed, and fast-corner skew
@@ -59,7 +84,14 @@ the test or run named in its last column exists and passes.
      - high
      - 55% spine, 35% tile, 10% (89 ps) kept for skew and OCV; a design
        target of 40 ps at the boundary.
-     - flat timing of the hierarchy at SS and FF; own skew script; open
+     - Flat timing of the hierarchy at SS and FF, and the own skew script.
+       Open. Sign-off times the top by the tile's Liberty views, which leave
+       out the paths inside the tile. The only skew figure across the tile
+       boundary is an estimate from before routing (22.1 ps at SS in
+       top-cts-1, against the 40 ps target), taken with the insertion delay
+       of the first tile outline. Flat timing of both levels and a skew
+       check over the registers of both, on the routed top of
+       top-signoff-1, will close it.
    * - R6
      - Clock gates enabled by the input valid stop the flush: the last 16
        window sums of a burst leave only with the next burst, and a
@@ -68,8 +100,14 @@ the test or run named in its last column exists and passes.
      - ``bc_flush`` from the top during core reset and 20 cycles after;
        every gate enable includes flush or reset; a window stage stays
        enabled until the valid of its last slot has passed.
-     - bench run ``short_idle``; sign-off gate-level runs from random and
-       all-ones starts; open
+     - Bench run ``short_idle``, and sign-off gate-level runs from random
+       and all-ones starts. Closed in part. ``short_idle`` passes, so the
+       last window sums of a 17-word burst leave without a next burst. The
+       tile's own testbench (flushes at power-up and inside segments)
+       passes, and so did the tile's gate-level runs in tile-signoff-2. The
+       four-state check takes the placed top of top-signoff-1 from X through
+       reset and passes. Open for the top's gate-level runs from random and
+       all-ones starts on its final netlist, which come with top-signoff-1.
    * - R7
      - A reset does not clear a burst in the buffer, and a burst whose
        ``eq_start`` falls in the synchronizer's delay loses its start.
@@ -77,9 +115,10 @@ the test or run named in its last column exists and passes.
      - Burst descriptors replace framing in the buffer and are reset; the
        specification states each reset's minimum length and the first edge
        at which ``eq_start`` is taken.
-     - bench run ``resets`` (reset mid-burst at minimum length,
-       ``eq_start`` at each edge around release, both resets together);
-       open
+     - Bench run ``resets`` (reset mid-burst at minimum length, ``eq_start``
+       at edges r1 - 1 to r1 + 2 around release, both resets together).
+       Closed by ``resets``, which also checks that no burst met by a core
+       reset in the buffer or on its way out ever leaves.
    * - R8
      - Short or close bursts overrun the preamble capture and the
        estimator.
@@ -87,15 +126,18 @@ the test or run named in its last column exists and passes.
      - Bursts are at least 17 words and start at least 256 cycles apart; a
        burst that breaks this, or has a gap, is dropped or cut and counted,
        without disturbing the burst ahead.
-     - bench run ``rules`` (spacing 255, 256, 257, a 16-word burst, gaps);
-       open
+     - Bench run ``rules`` (spacing 255, 256, 257, a 16-word burst, gaps).
+       Closed by ``rules``, which also compares the burst ahead of each
+       dropped one with the transmitted symbols.
    * - R9
      - With test phase 0 on the wrap between index N-1 and 0, a burst that
        starts at -4 degrees leaves a quarter turn off.
      - high
      - Centred test phases; the first payload symbol steps against index
        N/2; the quadrant starts at the preamble's.
-     - bench run ``residual`` (+4 and -4 degrees, back to back); open
+     - Bench run ``residual`` (+4 and -4 degrees, back to back). Closed by
+       ``residual``, in which every output symbol equals the transmitted
+       one.
    * - R10
      - The seed phase is 180 degrees off beyond Rs/128 when the frequency
        is not removed, and a corrected pass at one symbol per cycle ends
@@ -104,7 +146,13 @@ the test or run named in its last column exists and passes.
      - A second pass with the frequency removed at four symbols per cycle;
        the estimator finishes within 240 cycles; the capture range is
        stated.
-     - bench run ``frequency``; the model's capture-range sweep; open
+     - Bench run ``frequency``, and the model's capture-range sweep. Closed
+       by ``frequency`` (0, +-0.125 and +-0.23 Rs at 26 dB) and by the
+       estimator unit testbench, which takes the offset to the edges of the
+       range (+-2^18, a quarter turn per symbol) and finds every estimate
+       done by edge k_s + 211. That testbench is run by hand and is not part
+       of CI. The sweep prints a table without a pass mark, here with no
+       symbol error from -0.25 to +0.25 Rs at 20 dB (four trials a point).
    * - R11
      - With ``scan_en`` free in functional mode every scan mux is a live
        crossing, stitching can hang a synchronizer's first stage on a chain,
@@ -113,15 +161,27 @@ the test or run named in its last column exists and passes.
      - medium
      - ``scan_en`` held at 0 in ``func``; synchronizers stitched first stage
        into second; one top chain for ``axi_clk``.
-     - own scan shift simulation on the final netlists; sign-off crossings
-       in both modes; open
+     - Own scan shift simulation on the final netlists, and sign-off
+       crossings in both modes. Closed in part. The shift check passes on
+       the routed tile of tile-signoff-2 (chains of 385, 385, 385 and 384
+       flops) and on the placed top of top-signoff-1 with that tile (16
+       chains, 33,006 flops, 364 of them on chain 0). The floorplan check
+       finds both synchronizers stitched from first stage into second, and
+       the functional constraints hold ``scan_en`` at 0. Open for the shift
+       check on the top's routed netlist and the top's crossings check,
+       which needs the routed top, both in top-signoff-1.
    * - R12
      - The kit's SRAM model ORs writes into the old word and reads X when
        disabled, so any simulation fails once words are rewritten.
      - high
      - The project's own model of ``fakeram_256x64``, with the LEF's pins,
        named as the macro's model.
-     - every bench run longer than 512 cycles; open
+     - Every bench run longer than 512 cycles. Closed by the bench. All
+       twelve runs are longer than 512 cycles, and ``workload``,
+       ``residual`` and ``rules`` carry more than 512 cycles of burst words,
+       so words are rewritten throughout both banks. They run on the
+       project's model, which the sign-off configuration names as the
+       macro's model.
    * - R13
      - "One bank written and the other read" reads as a collision when the
        read is issued in the output cycle.
@@ -129,8 +189,12 @@ the test or run named in its last column exists and passes.
      - The bank arithmetic is stated: the word of cycle c goes to bank
        c mod 2 at address (c >> 1) mod 256, is read in cycle c + 255 and
        presented in cycle c + 256.
-     - 273-cycle latency checked in every bench run; an assertion in the
-       buffer that no bank is read and written in one cycle; open
+     - The 273-cycle latency, checked in every bench run, and an assertion
+       in the buffer that no bank is read and written in one cycle. Closed
+       by the bench. Every run compares ``dm_*`` with the model in every
+       cycle, and the framing of each output word with the input word 273
+       cycles before it. The buffer's assertion is compiled into the
+       testbench, where a failed assertion fails the run.
    * - R14
      - The test-phase table follows N, so a tile hardened before N is fixed
        must be hardened again.
@@ -138,7 +202,12 @@ the test or run named in its last column exists and passes.
      - No change: N is set after the first placement and before the tile
        is hardened, in a package that both levels read, and the tile is
        instantiated without a parameter override.
-     - sign-off design check; open
+     - Sign-off design check. Closed in part. The design check passes on
+       both levels, ``NUM_TILES`` stands in the package that both levels
+       read, and the tile is instantiated without a parameter override. The
+       design check does not judge the override. The sign-off levels check
+       of the top does, on the routed top of top-signoff-1, against the
+       passing tile run tile-signoff-2 on the same GDS and RTL.
    * - R15
      - A burst longer than 256 words with a gap after word 255 cannot be
        dropped whole, because its head has already left on ``dm_*``.
@@ -147,7 +216,9 @@ the test or run named in its last column exists and passes.
        cuts it, with ``dm_end`` and the new ``dm_abort`` on the last good
        word, counts it in ``ABORTED``, and discards input up to
        ``eq_end``.
-     - bench run ``rules`` (1,000-word burst with a gap at word 600); open
+     - Bench run ``rules`` (1,000-word burst with a gap at word 600). Closed
+       by ``rules``, in which that burst leaves as 600 words with ``dm_end``
+       and ``dm_abort`` on the last, and ``ABORTED`` counts it.
    * - R16
      - The phase search over a QPSK preamble at the payload's mean power
        picks test phases near +-26.6 degrees, and the quadrant counter can
@@ -156,7 +227,8 @@ the test or run named in its last column exists and passes.
      - The preamble and the payload are separate window segments; the
        quadrant holds at its start value through the preamble; the first
        payload symbol steps against index N/2.
-     - bench run ``preamble_power``; open
+     - Bench run ``preamble_power``. Closed by ``preamble_power``, in which
+       every payload symbol equals the transmitted one.
    * - R17
      - The preamble's quadrant could be corrected twice, once in the seed
        phase of the accumulator and again in the quadrant counter.
@@ -164,6 +236,11 @@ the test or run named in its last column exists and passes.
      - The preamble phase is split once: the quadrant is the phase rounded
        to the nearest quarter turn (halfway rounds up), and the accumulator
        is seeded only with the remainder, within +-45 degrees.
-     - bench run ``quadrant`` (phases in every quadrant and at halfway);
-       generator compares the model's output with the transmitted symbols;
-       open
+     - Bench run ``quadrant`` (phases in every quadrant and at halfway),
+       with the generator comparing the model's output with the transmitted
+       symbols. Closed by ``quadrant``. The generator finds the four halfway
+       preambles, checks that each rounds up, and stops if any symbol of the
+       model's output differs from the transmitted one.
+
+Twelve rows are closed. R6, R11 and R14 are closed in part, and R2 and R5
+are open. What each of them still needs comes with top-signoff-1.
