@@ -640,11 +640,29 @@ in the top's sign-off configuration.
 Clock tree
 ----------
 
-The tile has its own tree. At the top, the tree runs from ``clk`` to a root
-at the spine centre and along a balanced trunk to the west and east, with a
-tap for each column that feeds its two tile clock pins and the local spine
-registers. Tile clock pins are reached earlier by the tile's own insertion
-delay. The design target is 40 ps between registers on the two sides of
-the tile boundary at every corner, against the limit of 100 ps across the
-hierarchy. The ``axi_clk`` tree is built to the insertion delay of the core
-registers around the register file, within 40 ps.
+The tile has its own tree, built by the tree builder from ``clk`` at the
+middle of the pin edge, with buffers of x4 to x12 drive in LVT, clusters of
+at most 24 registers within 20 um, a skew bound of 20 ps and a slew bound of
+45 ps. Routed, its registers see the clock a mean 163.7 ps (SS), 119.5 ps
+(TT) and 94.4 ps (FF) after the pin, with 7.5 ps of skew (tile-signoff-2).
+
+The top's tree is built the same way, from ``clk`` at the middle of the
+north edge. The tiles' clock pins are sinks whose timing views carry the
+tile's insertion delay, so the tree builder reaches them earlier by that
+delay and balances the tiles' registers against the top's. The ``clk`` tree
+has 969 buffers in 13 levels for 8,038 sinks, and a mean insertion delay of
+431 ps (SS), 317 ps (TT) and 253 ps (FF) to the top's registers. The
+``axi_clk`` tree (26 buffers, 5 levels, 364 sinks) is delayed at its root by
+a chain of ``BUFx2`` cells, added one at a time until the ``axi_clk``
+registers meet the mean arrival of the core registers that exchange data
+with the register file; 15 buffers leave them 7.9 ps apart. These figures
+are from layout run top-route-1.
+
+The design target is 40 ps between registers on the two sides of the tile
+boundary at every corner, against the limit of 100 ps across the
+hierarchy. The own skew check times both levels flat on extracted
+parasitics: over every ``core_clk`` sink of both levels the arrivals spread
+by 22.4 ps (SS), 23.0 ps (TT) and 24.8 ps (FF), and across the tile boundary
+by 21.4, 23.0 and 24.8 ps (top-route-1). The tree builder therefore stands
+in for the trunk with a tap for each tile column that the plan named, which
+was not built.
