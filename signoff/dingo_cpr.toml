@@ -1,4 +1,4 @@
-include = "signoff/dingo_cpr.limits.toml"
+include = ["signoff/dingo_cpr.limits.toml", "signoff/dingo_cpr.bumps.toml"]
 design = "design.json"
 
 # sixteen routed tiles in the layout
