@@ -64,10 +64,11 @@ views-final: $(BUILD)/6_final.odb
 image-final: $(BUILD)/6_final.png
 
 
-# sign-off of the routed level, which runs alone on the machine
+# sign-off of the routed level, which runs alone on the machine; SIGNOFF_RECORD=1 renews runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 signoff-level: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(DESIGN_NAME) > $(LOGS)/signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out build/signoff/$(DESIGN_NAME) \
+	  > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -n 60 $(LOGS)/signoff.log; exit $$status
 
 # views for chip integration, from the final database: GDS with every cell's layout merged, abstract, Liberty and
