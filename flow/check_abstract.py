@@ -94,11 +94,15 @@ def main():
           % (env["PIN_SIDES"], " ".join(vertical), " ".join(horizontal), len(misplaced), " ".join(misplaced[:5])))
 
     # supply pins
+    # the supply pin layer must carry ports, and other layers only where the level allows them
     supply_layer = env["SUPPLY_PIN_LAYER"]
+    allowed = set(env.get("SUPPLY_PORT_LAYERS", supply_layer).split())
     for use in ("POWER", "GROUND"):
         pins = [pin for pin in abstract["pins"].values() if pin["use"] == use]
         found = sorted({layer for pin in pins for layer, _ in pin["shapes"]})
-        judge(pins and found == [supply_layer], "%s pins on %s, wanted on %s alone" % (use.lower(), " ".join(found) or "none", supply_layer))
+        judge(pins and supply_layer in found and set(found) <= allowed,
+              "%s pins on %s, wanted on %s, allowed on %s" % (use.lower(), " ".join(found) or "none", supply_layer,
+                                                             " ".join(sorted(allowed))))
 
     print("%d of the checks failed" % failures if failures else "all checks passed")
     return 1 if failures else 0

@@ -62,5 +62,7 @@ export EQUIVALENCE_CLOCKS = clk axi_clk
 export EQUIVALENCE_CONSTANTS = scan_en=0
 export EQUIVALENCE_REMOVED = scan_out
 
-# abstract
+# abstract: bumps land on M9, and the mesh's M7 and M8 straps that reach the edge are ports as well
 export ABSTRACT_SDC = constraints/dingo_cpr.views.sdc
+export SUPPLY_PIN_LAYER = M9
+export SUPPLY_PORT_LAYERS = M7 M8 M9
