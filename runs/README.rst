@@ -108,5 +108,49 @@ and a stage without global routing has no overflow or DRC count.
      - not routed
      - 8,341.3
      - top-cts-2.rst
+   * - tile-signoff-2
+     - b5927e9
+     - phase_tile
+     - resized core, routed, whole sign-off: SIGNOFF PASS
+     - +26.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 1,989.4
+     - tile-signoff-2.rst
+   * - top-cts-3
+     - 664571d to 9f077cd
+     - dingo_cpr
+     - resized tile, clock tree, repair, global route; hold margin and SRAM gap
+     - +16.6
+     - 0
+     - +2.1
+     - 4 tracks
+     - not routed
+     - 8,990.0
+     - top-cts-3.rst
+   * - top-route-1
+     - 9f077cd, 6ee8d88
+     - dingo_cpr
+     - detailed route, fill, GDS, extraction
+     - +20.0
+     - 0
+     - +1.7
+     - 3 tracks
+     - 0
+     - 8,990
+     - top-route-1.rst
+   * - top-signoff-1
+     - 9f077cd
+     - dingo_cpr
+     - first whole sign-off, stopped in DRC: structure, crossings, LVS failed
+     - +19.0
+     - 0
+     - +2.1
+     - 4 tracks
+     - not run to its end
+     - 8,990
+     - top-signoff-1.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
