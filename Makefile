@@ -15,6 +15,7 @@ export MACRO_ORIENTATIONS =
 export SCAN_CLOCK_CHAINS = clk:$(SCAN_CHAINS)
 export IMAGE_RESOLUTION = 0.05
 export IMAGE_SUPPLY_WIRES = 1
+export SUPPLY_PORT_LAYERS =
 MACRO_VIEWS =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk

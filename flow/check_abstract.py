@@ -96,7 +96,7 @@ def main():
     # supply pins
     # the supply pin layer must carry ports, and other layers only where the level allows them
     supply_layer = env["SUPPLY_PIN_LAYER"]
-    allowed = set(env.get("SUPPLY_PORT_LAYERS", supply_layer).split())
+    allowed = set((env.get("SUPPLY_PORT_LAYERS") or supply_layer).split())
     for use in ("POWER", "GROUND"):
         pins = [pin for pin in abstract["pins"].values() if pin["use"] == use]
         found = sorted({layer for pin in pins for layer, _ in pin["shapes"]})
