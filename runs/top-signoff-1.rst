@@ -5,7 +5,7 @@ The sign-off command on the first layout of top-route-1 (commit 9f077cd),
 with ``--record``, four threads. The run was stopped after 50 minutes in
 the design rule check (60 of 278 windows done), once the failures below
 were known and fixed, so that the whole sign-off could be run again from a
-clean checkout (make signoff, release-candidate-1). It recorded nothing.
+clean checkout (make-signoff-1). It recorded nothing.
 
 ::
 
