@@ -12,7 +12,7 @@ add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 8.0 -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 3.2 -spacing 2.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
