@@ -635,7 +635,13 @@ over the whole die, which drops to the tiles' M6 pins and to the SRAMs' M4
 pins through macro grids. The static drop limit of 3% per rail is shared as
 0.8% inside a tile and 2.2% from the supply points to the tile pins, with
 3 mW counted for each SRAM. The supply points are a bump array on M9, named
-in the top's sign-off configuration.
+in the top's sign-off configuration: 16 by 4 bumps at a 40 um pitch over
+the die, VDD and VSS in a checkerboard, each a 16 um pad fed on every M9
+strap of its rail beneath it. The M9 straps are 3.2 um wide at a pitch of
+10.8 um for each rail, so that each pad covers at least one strap of its
+rail; with straps of 1.6 um at 21.6 um the drop was 3.93% (top-signoff-1),
+and with these it is 1.49% on VDD and 1.35% on VSS (top-route-2). The M8
+straps are 1.6 um wide at 10.8 um.
 
 Clock tree
 ----------
@@ -650,13 +656,13 @@ The top's tree is built the same way, from ``clk`` at the middle of the
 north edge. The tiles' clock pins are sinks whose timing views carry the
 tile's insertion delay, so the tree builder reaches them earlier by that
 delay and balances the tiles' registers against the top's. The ``clk`` tree
-has 969 buffers in 13 levels for 8,038 sinks, and a mean insertion delay of
-431 ps (SS), 317 ps (TT) and 253 ps (FF) to the top's registers. The
+has 980 buffers in 15 levels for 8,038 sinks, and a mean insertion delay of
+401 ps (SS), 297 ps (TT) and 238 ps (FF) to the top's registers. The
 ``axi_clk`` tree (26 buffers, 5 levels, 364 sinks) is delayed at its root by
 a chain of ``BUFx2`` cells, added one at a time until the ``axi_clk``
 registers meet the mean arrival of the core registers that exchange data
-with the register file; 15 buffers leave them 7.9 ps apart. These figures
-are from layout run top-route-1.
+with the register file; 14 buffers leave them 6.0 ps apart. These figures
+are from layout run top-route-2.
 
 The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
