@@ -34,7 +34,7 @@ export GDS_ALLOW_EMPTY = $(SRAM_MASTER)
 $(BUILD)/6_final.gds: build/phase_tile/6_final.gds
 
 # clock arrivals by corner, one corner a session, with the tile's mean insertion delay at its registers
-export TILE_INSERTION = $(shell awk '/^mean arrival of core_clk/ { sub(":", "", $$5); print $$5, $$6 }' build/phase_tile/reports/6_final.clock.rpt)
+export TILE_INSERTION = $(shell awk '/^mean arrival of core_clk/ { sub(":", "", $$5); print $$5, $$6 }' build/phase_tile/reports/6_final.clock.rpt 2>/dev/null)
 CLOCK_SKEW_STAGE ?= 4_2_cts_repair
 
 .PHONY: clock-skew
