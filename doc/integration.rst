@@ -1,0 +1,545 @@
+dingo-cpr integration
+=====================
+
+``dingo_cpr`` is a hard macro for ASAP7 that recovers the carrier of one
+polarization of 16-QAM upstream bursts at 1.125 GHz. It holds sixteen copies
+of the hardened tile ``phase_tile`` in two rows, the spine logic between
+them and four ``fakeram_256x64`` SRAMs at the west end of the spine. The
+chip sees a rectangle with its equalizer input on the west edge, its
+demapper output on the east edge, and its clocks, resets, AXI4-Lite port and
+scan on the north edge. The function, the ports and the registers are given
+in the dingo-cpr specification and the dingo-cpr interface.
+
+Figures below name the run that made them. Run names are those of the run
+records. A figure marked "pending" is not yet measured, and the run named
+beside it will give it.
+
+Outline and pins
+----------------
+
+The die is seven tile pitches and one tile wide, and two tiles and the spine
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - run
+   * - tile, width by height
+     - 74.412 by 49.680 um
+     - tile-signoff-2
+   * - tile pitch, channel between tiles
+     - 82.512 um, 8.100 um
+     - top-route-2
+   * - spine height (y = 49.680 to 108.000 um)
+     - 58.320 um
+     - top-route-2
+   * - die, width by height
+     - 651.996 by 157.680 um (4.13 to 1), 102,807 um2
+     - top-route-2
+   * - core (the spine's rows), width by height
+     - 649.836 by 54.000 um
+     - top-route-2
+
+Tiles 0 to 7 stand in the north row (R0, pins facing the spine) and tiles 8
+to 15 in the south row (MX), tile k above tile k + 8. The SRAMs stand in a
+row at y = 57.840 um, from x = 25.056 to 151.936 um (top-route-2).
+
+Every signal pin lies on the die boundary. No pin is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - edge
+     - layer
+     - place (um)
+   * - ``eq_*``
+     - 131
+     - west
+     - M4
+     - y = 74.508 to 101.868
+   * - ``dm_*``
+     - 100
+     - east
+     - M4
+     - y = 62.508 to 77.484
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - M7
+     - x = 325.968 and 327.248, over the channel between tiles 3 and 4
+   * - ``axi_clk``, ``axi_rst_n``
+     - 2
+     - north
+     - M7
+     - x = 158.224 and 78.352
+   * - other ``axi_*``
+     - 98
+     - north
+     - M7
+     - x = 78.480 to 577.040
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+     - north
+     - M7
+     - x = 37.072 to 599.632, ``scan_en`` at 239.760
+
+The places are those of the routed top (DEF of top-route-2), after the scan
+stitch moved ``scan_in[0]`` and the ``scan_out`` pins to their chains. The
+hand-off abstract is written from the same database. Side pins lie within
+the stretch of their edge that faces the spine. M7 carries the north pins
+because it is the only vertical layer free over the tiles, whose abstract
+blocks M1 to M6.
+
+The block routes signals on M2 to M7 and its power mesh covers the whole die
+on M8 and M9, so the chip must treat the outline as blocked on M1 to M9. It
+reaches the block at the signal pins on the boundary and at the M9 supply
+pins. The SRAM of the kit has an abstract and no layout, so its four cells
+are empty in the GDS of the block, and DRC and LVS of the chip see nothing
+inside them.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
+M9 straps of the mesh, which run north to south over the whole die. A 3.2 um
+``VDD`` and a 3.2 um ``VSS`` strap lie 2.0 um apart, and the pair repeats
+every 10.8 um. Below them lie M8 straps 1.6 um wide every 10.8 um, running
+east to west. The mesh drops to the spine's M7, M6 and M5 straps and M1 and
+M2 rails, to a grid of M7 and M8 over each tile that lands on the tile's M6
+pins, and through M5 straps to the SRAMs' M4 pins.
+
+The static drop is limited to 3% per rail inside the block, from its supply
+points to every cell. It is shared as 2.2% from the supply points to the
+tiles' pins and 0.8% inside a tile, with 3 mW counted for each SRAM.
+
+Sign-off feeds the mesh from the bump array named in the top's sign-off
+configuration. It has 16 by 4 bumps at a 40 um pitch over the die, with
+``VDD`` and ``VSS`` in a checkerboard, and each bump is a 16 um pad fed on
+every M9 strap of its rail under the pad. At this strap pitch every pad
+covers at least one strap of its rail. The drop below holds for that array
+only, so the chip must land its bumps, or its own grid, on the M9 straps of
+the block at least as densely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - limit
+     - static drop
+     - run
+   * - inside a tile
+     - 0.8%
+     - 0.40% (2.81 mV on ``VSS``, 0.36% on ``VDD``)
+     - tile-signoff-2
+   * - bumps to the tiles' pins
+     - 2.2%
+     - 1.49% on ``VDD``, 1.35% on ``VSS``
+     - top-route-2
+   * - power on the workload
+     -
+     - 10.65 mW for each tile, pending for the top
+     - tile-signoff-2, make-signoff-1
+
+The figures of the top come from the power and IR checks of the sign-off
+command run alone on the routed top. With the earlier mesh, 1.6 um straps
+every 21.6 um on which not every pad met a strap of its rail, the drop on
+``VDD`` was 3.93% (top-signoff-1).
+
+The drop in the chip's own grid and bumps is not part of the figures. The
+worst drops of the two levels add up to 1.85% on ``VDD`` and 1.75% on
+``VSS``, so a chip that holds the whole path from its supply to the cells
+to 3% may use 1.15% on ``VDD`` and 1.25% on ``VSS`` up to the M9 straps
+(top-route-2 with tile-signoff-2).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - functional period
+     - shift period
+     - reaches
+   * - ``core_clk``
+     - ``clk``
+     - 888.889 ps (1.125 GHz)
+     - 10 ns
+     - every register but the register file, every tile, the SRAMs
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 1777.778 ps (562.5 MHz)
+     - 10 ns
+     - the register file
+
+Both clocks must come from one source, with every rising edge of ``axi_clk``
+at a rising edge of ``clk``. Paths between them are timed as synchronous,
+with no exception, and the constraints take the two pins to rise together
+with a 50% duty cycle. Any offset between the two pins that the chip adds
+comes off the slack of the paths between the register file and the core.
+Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
+14 buffers, which brings its registers a mean 6.0 ps after the core
+registers that exchange data with them (top-route-2). The chip should
+therefore deliver the two pins balanced to each other.
+
+The clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates
+on cells and nets at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay, ``clk`` to the registers
+     - insertion delay, ``axi_clk`` to the registers
+     - run
+   * - slow (SS, 0.63 V, 100 C)
+     - 400.7 ps
+     - 406.1 ps
+     - top-route-2
+   * - typical
+     - 296.5 ps
+     - 294.3 ps
+     - top-route-2
+   * - fast
+     - 237.6 ps
+     - 228.7 ps
+     - top-route-2
+
+The insertion delay is the mean arrival at the registers of the block,
+midway between early and late. The port budgets below count from that
+arrival, so the chip must reach ``clk`` and ``axi_clk`` earlier than its own
+registers that exchange data with the block, by that insertion delay, in the
+way the top reaches its tiles' clock pins. The delay is long for a block of
+this size because the tiles' registers set it. Their clock pins lie up to
+300 um from the root, and inside each tile the clock takes another 163.7 ps
+at the slow corner (tile-signoff-2), so the tree holds the top's registers
+back to meet them. The ``clk`` tree has 980 buffers in 15 levels, and the
+largest clock slew at a register is 40.2 ps over the three corners
+(top-route-2).
+
+The clock pins are ``clk`` at x = 325.968 um and ``axi_clk`` at x = 158.224
+um, both on the north edge on M7 (top-route-2).
+
+Resets
+------
+
+``rst_n`` resets the core and ``axi_rst_n`` the register file. Both are
+asynchronous and active low, and each passes a two-flop synchronizer in its
+own clock domain. Every register then resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. The clocks must therefore run while a
+reset is held, and a reset takes effect two edges after it is sampled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - keeps
+   * - ``rst_n`` alone
+     - 4 core cycles
+     - the bursts in flight, the estimator, the counters and the estimate
+       registers, and the tiles and the selection through ``bc_flush``
+     - the register file's contents, and the AXI port, which answers with
+       counters at 0
+   * - ``axi_rst_n`` alone
+     - 4 AXI cycles
+     - the register file and the AXI handshakes
+     - the core, which runs on the parameters latched at the last burst
+       start
+   * - both
+     - 4 AXI cycles
+     - all of the above
+     -
+
+The resets can be released in either order or together. After ``rst_n`` is
+sampled high at edge r1, ``eq_start`` is taken from edge r1 + 1, and an
+``eq_start`` sampled earlier is lost without a count. After ``axi_rst_n`` is
+sampled high at AXI edge a1, transfers are accepted from AXI edge a1 + 2.
+The register-file reset clears ``CTRL.ENABLE``, so no burst is taken until
+software writes it. At power-up both resets must be applied, each for at
+least its minimum length, and the preamble pattern and ``CTRL`` written
+before the first burst.
+
+Inside the block each reset reaches its first synchronizer stage within one
+core period (888.889 ps) and has no hold requirement, so the chip may drive
+it from any clock or none. While the core is in reset ``dm_*`` is 0 and
+``eq_*`` is not read, and while the register file is in reset the AXI ready
+outputs are low.
+
+Port budgets
+------------
+
+The constraints and the sign-off limits hold the block to the budgets below.
+External delays count from the mean clock arrival at the registers of the
+block, and the block has the rest of the period. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output loads 10 fF. The minimum external
+delay is 0 on every port, so the chip must not change an input before the
+clock edge reaches the registers of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional mode, external delay
+     - shift mode, external delay
+   * - ``eq_*``
+     - ``core_clk``
+     - 400 ps in (45%)
+     - 4 ns in (40%)
+   * - ``dm_*``
+     - ``core_clk``
+     - 578 ps out (65%)
+     - 4 ns out
+   * - ``axi_*`` inputs and outputs
+     - ``axi_clk``
+     - 889 ps (half the AXI period) in and out
+     - 4 ns in and out
+   * - ``scan_en``
+     - ``core_clk``
+     - held at 0
+     - 4 ns in
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``axi_clk``
+     - 800 ps in, 1155.6 ps out
+     - 4 ns in and out
+   * - ``scan_in[15:1]``, ``scan_out[15:1]``
+     - ``core_clk``
+     - 400 ps in, 577.8 ps out
+     - 4 ns in and out
+   * - ``rst_n``, ``axi_rst_n``
+     - none
+     - at most 888.889 ps to the first synchronizer stage
+     - not used
+
+The AXI ready outputs depend on registers alone, since these budgets leave
+no time for a path from a valid to a ready. The routed top meets the budgets
+with +25.8 ps of setup at the slow corner and +3.3 ps of hold at the fast
+corner, from the flow's own extraction (top-route-2). The sign-off timing of
+this layout and its flat timing with the tiles are pending
+(make-signoff-1).
+
+Scan
+----
+
+Scan is full, with every flop an ``SDFHx1``, whose only output is QN. A
+chain therefore inverts at every stage, and a chain of odd length inverts
+from ``scan_in`` to ``scan_out``. The block has sixteen chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - content
+     - flops
+   * - 0
+     - ``axi_clk``
+     - the register file, with the ``axi_rst_n`` synchronizer
+     - 364
+   * - 1 to 4
+     - ``clk``
+     - five tile chains each, then core flops
+     - 2,459, 2,459, 2,459, 2,458
+   * - 5 to 15
+     - ``clk``
+     - four tile chains each, then core flops
+     - 2,066 to 2,075
+
+The 64 tile chains (four a tile) are threaded in order of tile index, tile
+chain c of tile t on top chain 1 + ((4t + c) mod 15). The synchronizers are
+stitched from their first stage into their second. The lengths are those of
+the stitch of top-route-2 with the tile chains of tile-signoff-2 (385, 385,
+385 and 384 flops), 33,006 flops in all. The scan shift check on the routed
+netlist, which also matches each chain's inversion with its length, is
+pending (make-signoff-1).
+
+In shift mode ``scan_en`` is 1 and both ``clk`` and ``axi_clk`` carry the
+100 MHz tester clock. The resets are not used in shift mode, since the first
+synchronizer stages are on the chains. Clock gates take ``scan_en`` on their
+test input and are open while it is high. In functional mode ``scan_en``
+must be held at 0, because it is not timed at speed (the layout gave its
+paths 6 ns). Only these two modes are constrained.
+
+SRAM timing
+-----------
+
+The ``fakeram_256x64`` of the kit has a typical timing view alone. At the
+slow and fast corners its arcs are the typical ones with a derate of 10%
+early and late, twice the 5% of the cells. Every slack at the slow or fast
+corner of a path that starts or ends at an SRAM pin is therefore an
+estimate, and so is the power of the SRAMs, counted at 3 mW each. A memory
+that replaces it needs views at every corner. It must keep the pins, the
+one-cycle read and the behaviour of the project's SRAM model, in which a
+write replaces the word and the output holds while the macro is disabled,
+and the block must be timed again with it.
+
+Hand-off views
+--------------
+
+``make LEVEL=dingo_cpr handoff`` collects the views for integration from the
+final database into build/dingo_cpr/handoff, and ``LEVEL=phase_tile`` does
+the same for the tile in build/phase_tile/handoff. The whole sign-off
+(``make signoff``) builds them as its last step, so the views of top-route-2
+come with make-signoff-1 (pending).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``dingo_cpr.gds``
+     - the layout, with the tile's layout merged in and the four SRAM cells
+       empty
+   * - ``dingo_cpr.lef``
+     - the abstract, with the signal pins above and supply ports on the M9
+       straps and on the mesh's M7 and M8 straps where they reach the die
+       edge
+   * - ``dingo_cpr_slow.lib``, ``dingo_cpr_typical.lib``,
+       ``dingo_cpr_fast.lib``
+     - timing models at the three corners
+   * - ``dingo_cpr.v``
+     - the final netlist without the physical cells (taps and fill)
+   * - ``dingo_cpr.physical.v``
+     - the final netlist with the physical cells and the supply connections
+   * - ``dingo_cpr_slow.spef``, ``dingo_cpr_typical.spef``,
+       ``dingo_cpr_fast.spef``
+     - parasitics, one extraction copied for each corner, since the kit has
+       one set of extraction rules
+   * - ``dingo_cpr.func.sdc``, ``dingo_cpr.shift.sdc``
+     - the constraints of each mode as the timer reads them, with the clock
+       tree built
+
+The abstract is checked against the routed DEF when it is written. The
+timing models are made with the functional constraints and ``scan_en`` left
+free, so that they keep the scan arcs.
+
+Sign-off state
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+     - state
+   * - RTL testbench, twelve cases
+     - all pass, 8.0 symbols per cycle
+     - bench at b5927e9
+     - met
+   * - latency from a tile's output register to ``dm_*``
+     - 6 cycles, limit 8
+     - ``make latency`` at b5927e9
+     - met
+   * - tile sign-off
+     - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF
+     - tile-signoff-2
+     - signed off
+   * - top setup at SS and hold at FF, flow's own extraction
+     - +25.8 ps and +3.3 ps, 0 router violations
+     - top-route-2
+     - met in the layout, sign-off pending
+   * - clock skew across the tile boundary (target 40 ps, limit 100 ps)
+     - pending
+     - make-signoff-1
+     - open
+   * - flat timing of the top with the tiles
+     - pending
+     - make-signoff-1
+     - open
+   * - static IR drop of the top with the bump array (limit 2.2%)
+     - 1.49% on ``VDD``, 1.35% on ``VSS``
+     - top-route-2
+     - met
+   * - DRC and LVS of the top
+     - pending
+     - make-signoff-1
+     - open
+   * - gate-level runs and crossings of the top
+     - pending
+     - make-signoff-1
+     - open
+   * - scan shift through every chain
+     - pending
+     - make-signoff-1
+     - open
+   * - four-state run through reset and one burst
+     - pending
+     - make-signoff-1
+     - open
+   * - mutants caught by the top's testbench
+     - 25 of 30, 26 needed
+     - CI
+     - open, on the pending list
+
+On the previous layout, the second of top-route-1, flat timing gave
++21.8 ps of setup at SS and +7.3 ps of hold at FF, and the clock arrivals
+across the tile boundary spread by at most 24.4 ps (FF). The first sign-off
+run, top-signoff-1 on the first layout of top-route-1, passed the gate-level
+runs and had five failures, whose causes were fixed before top-route-2. It
+was stopped in the design rule check and recorded nothing.
+
+The top is not signed off. Its verdict will come from make-signoff-1, the
+whole sign-off on top-route-2, which is pending. ASAP7 has no LVS deck, so
+sign-off traces the metal and vias to the cells' pins and extracts no
+device.
+
+phase_tile
+----------
+
+``phase_tile`` is hardened once and placed sixteen times. Each copy tries
+one test phase on all eight symbols of every word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - run
+   * - die
+     - 74.412 by 49.680 um (3,696.8 um2)
+     - tile-signoff-2
+   * - core
+     - 72.252 by 47.520 um, 1,338 sites by 176 rows, 1.08 um margin
+     - tile-signoff-2
+   * - cells, area, utilization
+     - 15,035 cells, 1,989.4 um2, 57.9% of the core (58.4% with taps)
+     - tile-signoff-2
+   * - setup at SS, hold at FF
+     - +26.4 ps, +7.3 ps
+     - tile-signoff-2
+   * - insertion delay, mean at the registers
+     - 163.7 ps slow, 119.5 ps typical, 94.4 ps fast
+     - tile-signoff-2
+   * - clock skew, skew at the port registers
+     - 7.5 ps, 4.2 ps
+     - tile-signoff-2
+   * - static IR drop, power on the workload
+     - 0.40%, 10.65 mW
+     - tile-signoff-2
+   * - sign-off
+     - SIGNOFF PASS
+     - tile-signoff-2
+
+All 410 signal pins lie on the bottom edge on M5, from x = 0.624 to 73.152
+um in the frame of the tile, with ``clk`` at x = 37.212 um, the middle of
+the edge (abstract of tile-signoff-2). The supply pins are M6 straps that
+run east to west across the tile every 5.4 um. The abstract blocks M1 to M6
+over the whole tile, so a level above may route over it only on M7 and
+higher.
+
+Every port of the tile is registered on both sides. A path across the tile
+boundary gets 55% of the period outside the tile (the broadcast wire, or the
+level-1 compare), 35% inside, and 10% (89 ps) for skew and OCV between the
+levels. The tile's constraints therefore give the ``bc_*`` and
+``tile_index`` inputs and the ``tr_*`` outputs an external delay of 65% of
+the period. The timing views at each corner carry the tile's insertion
+delay, and the level above must reach the tile's ``clk`` pin earlier by that
+delay.
