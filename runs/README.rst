@@ -153,4 +153,27 @@ and a stage without global routing has no overflow or DRC count.
      - 8,990
      - top-signoff-1.rst
 
+   * - top-route-2
+     - 9ffb052
+     - dingo_cpr
+     - denser M9 mesh, detailed route, fill, GDS, extraction
+     - +25.8
+     - 0
+     - +3.3
+     - 19 tracks
+     - 0
+     - 8,860.9
+     - top-route-2.rst
+   * - make-signoff-1
+     - 4955930 (tile), 9ffb052 (top)
+     - both
+     - make signoff from a clean clone: tile SIGNOFF PASS, top SIGNOFF OPEN (mutants), own checks pass
+     - +26.4 tile, +99.4 top, +21.8 flat
+     - 0
+     - +7.3 tile, +7.5 top, +7.3 flat
+     - 19 tracks (top, before detailed routing)
+     - 0
+     - 1,989.4 tile, 8,860.9 top
+     - make-signoff-1.rst
+
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
