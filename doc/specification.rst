@@ -668,7 +668,8 @@ The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
 hierarchy. The own skew check times both levels flat on extracted
 parasitics: over every ``core_clk`` sink of both levels the arrivals spread
-by 22.4 ps (SS), 23.0 ps (TT) and 24.8 ps (FF), and across the tile boundary
-by 21.4, 23.0 and 24.8 ps (top-route-1). The tree builder therefore stands
-in for the trunk with a tap for each tile column that the plan named, which
+by 17.3 ps (SS), 17.5 ps (TT) and 20.9 ps (FF), and across the tile boundary
+by 14.2, 16.1 and 18.9 ps. The ``axi_clk`` registers spread by 4.3 to
+5.3 ps and lie inside the ``core_clk`` window at every corner
+(make-signoff-1). The tree builder therefore stands in for the trunk with a tap for each tile column that the plan named, which
 was not built.
