@@ -9,11 +9,12 @@ dingo-cpr specification and the interface document.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
-case in full, and a row closed in part says what is missing and which run
-will supply it. Bench runs are the cases of the top's testbench. The bench,
-the own checks, and the estimator's testbench and sweep were run on commit
-b5927e9. Layout runs carry the names of the run records: tile-signoff-2 is
-the resized tile, and top-signoff-1 the routed top built around it.
+case in full, and a row closed in part says what is missing. Bench runs are
+the cases of the top's testbench. The bench, the estimator's testbench and
+the sweep were run on commit b5927e9. Layout runs carry the names of the run
+records: tile-signoff-2 is the resized tile, top-route-2 the routed top
+built around it, and make-signoff-1 the whole sign-off of both levels from a
+clean checkout, which also ran the own checks on the routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +45,20 @@ the resized tile, and top-signoff-1 the routed top built around it.
      - The ``axi_clk`` tree is built to the insertion delay of those core
        registers, within 40 ps.
      - Own skew script at every corner, and the hold buffer count in the run
-       record. Open. The ``axi_clk`` tree has been measured on estimated
-       wires alone, in top-cts-1 on the old floorplan (its registers within
-       6.8 ps of the 515 core registers beside them), and top-cts-2 ran no
-       skew report. The run records count hold buffers for the whole top, so
-       the padding on the register-file paths is not shown apart. A skew
-       check at every corner and the hold count on the routed top of
-       top-signoff-1 will close it.
+       record. Closed in part. The own skew check of make-signoff-1 reads
+       the 364 ``axi_clk`` registers of the routed top on extracted
+       parasitics at 413.5 to 417.8 ps (SS), 298.3 to 303.3 ps (TT) and
+       230.7 to 236.0 ps (FF), against 400.9 to 418.2, 294.3 to 309.5 and
+       233.0 to 251.2 ps for the top's ``core_clk`` registers. No
+       ``axi_clk`` register is more than 16.9 ps (SS), 11.2 ps (TT) or
+       20.5 ps (FF) from any core register of the top, the 515 beside the
+       register file included. The tree step delays the ``axi_clk`` root
+       by 14 buffers, which leaves its registers a mean 6.0 ps after those
+       515 on estimated wires. The check prints the ``axi_clk`` group but
+       does not judge it. Open for the hold padding: top-route-2 counts
+       6,024 hold buffers after the tree and another 4,745 at global
+       routing for the whole top, and no run record counts the buffers on
+       the register-file paths apart.
    * - R3
      - A tile core sized from the synthesized area at 58% ends at 67 to 77%
        after the scan swap and repair.
@@ -73,8 +81,8 @@ the resized tile, and top-signoff-1 the routed top built around it.
      - Own floorplan check (aspect, channels, macro and tile positions, pin
        sides) in CI, and the cell count table at first placement. Closed by
        the check, which passes on the top of top-cts-2 (4.00 to 1, channels
-       of 8.1 um) and on the top placed around the resized tile for
-       top-signoff-1 (651.996 by 157.680 um, 4.13 to 1, within the 5%
+       of 8.1 um) and on the top placed around the resized tile in
+       top-cts-3 (651.996 by 157.680 um, 4.13 to 1, within the 5%
        allowed), and by the run record Cell count and the number of tiles
        (N = 16 from tile-place-1 and top-place-1).
    * - R5
@@ -85,13 +93,15 @@ the resized tile, and top-signoff-1 the routed top built around it.
      - 55% spine, 35% tile, 10% (89 ps) kept for skew and OCV; a design
        target of 40 ps at the boundary.
      - Flat timing of the hierarchy at SS and FF, and the own skew script.
-       Open. Sign-off times the top by the tile's Liberty views, which leave
-       out the paths inside the tile. The only skew figure across the tile
-       boundary is an estimate from before routing (22.1 ps at SS in
-       top-cts-1, against the 40 ps target), taken with the insertion delay
-       of the first tile outline. Flat timing of both levels and a skew
-       check over the registers of both, on the routed top of
-       top-signoff-1, will close it.
+       Closed by the flat timing and the skew check of make-signoff-1,
+       which read every tile's parasitics by path on the routed top. Flat
+       timing passes at SS and FF in both modes, at worst +21.8 ps of setup
+       (SS) and +7.3 ps of hold (FF), both inside the tiles. Across the
+       tile boundary, paths from the top into a tile have +229.4 ps of
+       setup at SS and +40.8 ps of hold at FF, and paths from a tile to the
+       top +141.0 ps and +31.5 ps. The clock arrivals on the two sides of a
+       tile boundary differ by at most 14.2 ps (SS), 16.1 ps (TT) and
+       18.9 ps (FF), within the 40 ps target.
    * - R6
      - Clock gates enabled by the input valid stop the flush: the last 16
        window sums of a burst leave only with the next burst, and a
@@ -101,13 +111,16 @@ the resized tile, and top-signoff-1 the routed top built around it.
        every gate enable includes flush or reset; a window stage stays
        enabled until the valid of its last slot has passed.
      - Bench run ``short_idle``, and sign-off gate-level runs from random
-       and all-ones starts. Closed in part. ``short_idle`` passes, so the
-       last window sums of a 17-word burst leave without a next burst. The
+       and all-ones starts. Closed by ``short_idle`` and the gate-level runs
+       of make-signoff-1. ``short_idle`` passes, so the last window sums of
+       a 17-word burst leave without a next burst. Sign-off runs every
+       bench case on the top's synthesized and final netlists from three
+       random starts and from all ones, and all 24 items pass. The tiles are
+       simulated from their RTL in those runs, and the tile's final netlist
+       passes the same runs in the tile's sign-off of make-signoff-1. The
        tile's own testbench (flushes at power-up and inside segments)
-       passes, and so did the tile's gate-level runs in tile-signoff-2. The
-       four-state check takes the placed top of top-signoff-1 from X through
-       reset and passes. Open for the top's gate-level runs from random and
-       all-ones starts on its final netlist, which come with top-signoff-1.
+       passes. The four-state check takes both final netlists together from
+       X through reset and passes, with 24 burst words of 24 on ``dm_*``.
    * - R7
      - A reset does not clear a burst in the buffer, and a burst whose
        ``eq_start`` falls in the synchronizer's delay loses its start.
@@ -162,14 +175,17 @@ the resized tile, and top-signoff-1 the routed top built around it.
      - ``scan_en`` held at 0 in ``func``; synchronizers stitched first stage
        into second; one top chain for ``axi_clk``.
      - Own scan shift simulation on the final netlists, and sign-off
-       crossings in both modes. Closed in part. The shift check passes on
-       the routed tile of tile-signoff-2 (chains of 385, 385, 385 and 384
-       flops) and on the placed top of top-signoff-1 with that tile (16
-       chains, 33,006 flops, 364 of them on chain 0). The floorplan check
-       finds both synchronizers stitched from first stage into second, and
-       the functional constraints hold ``scan_en`` at 0. Open for the shift
-       check on the top's routed netlist and the top's crossings check,
-       which needs the routed top, both in top-signoff-1.
+       crossings in both modes. Closed by the shift check and the crossings
+       check of make-signoff-1. The shift check passes on the routed
+       netlists of both levels: the tile's four chains of 385, 385, 385 and
+       384 flops, and the top's 16 chains of 33,006 flops, 364 of them on
+       chain 0, which are the 364 ``axi_clk`` registers. The floorplan check
+       finds both synchronizers stitched from first stage into second. The
+       crossings check of the top finds no crossing without an entry in
+       ``func``, where ``scan_en`` is held at 0, and the two reset
+       synchronizers in their scheme. It does not search ``shift``, because
+       that mode only shifts the chains, and each chain holds registers of
+       one clock.
    * - R12
      - The kit's SRAM model ORs writes into the old word and reads X when
        disabled, so any simulation fails once words are rewritten.
@@ -202,12 +218,13 @@ the resized tile, and top-signoff-1 the routed top built around it.
      - No change: N is set after the first placement and before the tile
        is hardened, in a package that both levels read, and the tile is
        instantiated without a parameter override.
-     - Sign-off design check. Closed in part. The design check passes on
-       both levels, ``NUM_TILES`` stands in the package that both levels
-       read, and the tile is instantiated without a parameter override. The
-       design check does not judge the override. The sign-off levels check
-       of the top does, on the routed top of top-signoff-1, against the
-       passing tile run tile-signoff-2 on the same GDS and RTL.
+     - Sign-off design check. Closed by the design and levels checks of
+       make-signoff-1. The design check passes on both levels, and
+       ``NUM_TILES`` stands in the package that both levels read.
+       ``phase_tile`` declares no parameter, so no instance can override
+       one. The levels check of the top passes on the tile's whole run in
+       the same make-signoff-1 (SIGNOFF PASS), which was made on the GDS
+       placed in the top and on the same RTL, package included.
    * - R15
      - A burst longer than 256 words with a gap after word 255 cannot be
        dropped whole, because its head has already left on ``dm_*``.
@@ -242,5 +259,6 @@ the resized tile, and top-signoff-1 the routed top built around it.
        preambles, checks that each rounds up, and stops if any symbol of the
        model's output differs from the transmitted one.
 
-Twelve rows are closed. R6, R11 and R14 are closed in part, and R2 and R5
-are open. What each of them still needs comes with top-signoff-1.
+Sixteen rows are closed, and R2 is closed in part. It still needs a count
+of the hold buffers on the paths between the register file and the core,
+which the run records give only for the whole top.

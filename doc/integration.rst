@@ -10,9 +10,9 @@ demapper output on the east edge, and its clocks, resets, AXI4-Lite port and
 scan on the north edge. The function, the ports and the registers are given
 in the dingo-cpr specification and the dingo-cpr interface.
 
-Figures below name the run that made them. Run names are those of the run
-records. A figure marked "pending" is not yet measured, and the run named
-beside it will give it.
+Figures below name the run that made them, by the name of its run record.
+make-signoff-1 is the whole sign-off of both levels from a clean checkout,
+on the tile of tile-signoff-2 and the top of top-route-2.
 
 Outline and pins
 ----------------
@@ -137,23 +137,28 @@ the block at least as densely.
      - tile-signoff-2
    * - bumps to the tiles' pins
      - 2.2%
-     - 1.49% on ``VDD``, 1.35% on ``VSS``
-     - top-route-2
+     - 1.89% (13.3 mV) on ``VDD``, 1.93% (13.5 mV) on ``VSS``
+     - make-signoff-1
    * - power on the workload
      -
-     - 10.65 mW for each tile, pending for the top
+     - 10.65 mW for each tile, 234.5 mW for the block with its tiles
      - tile-signoff-2, make-signoff-1
 
-The figures of the top come from the power and IR checks of the sign-off
-command run alone on the routed top. With the earlier mesh, 1.6 um straps
-every 21.6 um on which not every pad met a strap of its rail, the drop on
-``VDD`` was 3.93% (top-signoff-1).
+Power is taken at the typical corner on the bench case ``workload``, with
+the activity of a run without cell delays, so glitch power is left out. The
+block's 234.5 mW includes the tiles' 170.4 mW and the SRAMs. The top's drop
+is that of the whole sign-off run, fed at the bump array. Runs of the power
+and IR checks alone on the same layout read 1.49% on ``VDD`` and 1.35%
+on ``VSS`` (top-route-2). With the earlier mesh, 1.6 um straps every
+21.6 um on which not every pad met a strap of its rail, the drop on ``VDD``
+was 3.93% (top-signoff-1).
 
 The drop in the chip's own grid and bumps is not part of the figures. The
-worst drops of the two levels add up to 1.85% on ``VDD`` and 1.75% on
-``VSS``, so a chip that holds the whole path from its supply to the cells
-to 3% may use 1.15% on ``VDD`` and 1.25% on ``VSS`` up to the M9 straps
-(top-route-2 with tile-signoff-2).
+worst drops of the two levels add up to 2.25% on ``VDD`` (1.89% and
+0.36%) and 2.33% on ``VSS`` (1.93% and 0.40%), so a chip that holds the
+whole path from its supply to the cells to 3% may use 0.75% (5.2 mV) on
+``VDD`` and 0.67% (4.7 mV) on ``VSS`` up to the M9 straps
+(make-signoff-1).
 
 Clocks
 ------
@@ -321,9 +326,11 @@ clock edge reaches the registers of the block.
 The AXI ready outputs depend on registers alone, since these budgets leave
 no time for a path from a valid to a ready. The routed top meets the budgets
 with +25.8 ps of setup at the slow corner and +3.3 ps of hold at the fast
-corner, from the flow's own extraction (top-route-2). The sign-off timing of
-this layout and its flat timing with the tiles are pending
-(make-signoff-1).
+corner, from the flow's own extraction (top-route-2). Sign-off times the same
+layout by the tile's timing views at +99.4 ps of setup at the slow corner
+and +7.5 ps of hold at the fast corner, and flat timing of both levels, with
+every tile's parasitics read by path, at +21.8 ps and +7.3 ps
+(make-signoff-1). The worst flat paths lie inside the tiles.
 
 Scan
 ----
@@ -356,9 +363,10 @@ The 64 tile chains (four a tile) are threaded in order of tile index, tile
 chain c of tile t on top chain 1 + ((4t + c) mod 15). The synchronizers are
 stitched from their first stage into their second. The lengths are those of
 the stitch of top-route-2 with the tile chains of tile-signoff-2 (385, 385,
-385 and 384 flops), 33,006 flops in all. The scan shift check on the routed
-netlist, which also matches each chain's inversion with its length, is
-pending (make-signoff-1).
+385 and 384 flops), 33,006 flops in all. The scan shift check shifts through
+every chain of the routed netlist and passes, with all 33,006 flops on
+working chains (make-signoff-1). Chains 1, 2, 3 and 10 have odd lengths and
+invert, as the check expects.
 
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``axi_clk`` carry the
 100 MHz tester clock. The resets are not used in shift mode, since the first
@@ -386,8 +394,9 @@ Hand-off views
 ``make LEVEL=dingo_cpr handoff`` collects the views for integration from the
 final database into build/dingo_cpr/handoff, and ``LEVEL=phase_tile`` does
 the same for the tile in build/phase_tile/handoff. The whole sign-off
-(``make signoff``) builds them as its last step, so the views of top-route-2
-come with make-signoff-1 (pending).
+(``make signoff``) builds them as its last step, and make-signoff-1 wrote
+those of top-route-2 and of the tile. The views are built products and are
+not kept in the repository. The block's GDS is 151 MB.
 
 .. list-table::
    :header-rows: 1
@@ -440,56 +449,72 @@ Sign-off state
      - met
    * - tile sign-off
      - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF
-     - tile-signoff-2
+     - tile-signoff-2, make-signoff-1
      - signed off
    * - top setup at SS and hold at FF, flow's own extraction
      - +25.8 ps and +3.3 ps, 0 router violations
      - top-route-2
-     - met in the layout, sign-off pending
+     - met
+   * - top setup at SS and hold at FF, sign-off by the tile's views
+     - +99.4 ps and +7.5 ps in ``func``, +728.9 ps and +7.5 ps in ``shift``
+     - make-signoff-1
+     - met
+   * - flat timing of the top with the tiles, SS and FF, both modes
+     - +21.8 ps of setup at SS, +7.3 ps of hold at FF
+     - make-signoff-1
+     - met
    * - clock skew across the tile boundary (target 40 ps, limit 100 ps)
-     - pending
+     - 14.2, 16.1 and 18.9 ps at SS, TT and FF, and 17.3, 17.5 and
+       20.9 ps over every ``core_clk`` sink of both levels
      - make-signoff-1
-     - open
-   * - flat timing of the top with the tiles
-     - pending
-     - make-signoff-1
-     - open
+     - met
    * - static IR drop of the top with the bump array (limit 2.2%)
-     - 1.49% on ``VDD``, 1.35% on ``VSS``
-     - top-route-2
+     - 1.89% on ``VDD``, 1.93% (13.5 mV) on ``VSS``
+     - make-signoff-1
      - met
    * - DRC and LVS of the top
-     - pending
+     - 0 DRC violations on 212 of 1,056 windows, no short, no open net
      - make-signoff-1
-     - open
+     - met
    * - gate-level runs and crossings of the top
-     - pending
+     - 24 of 24 gate-level items, crossings 3 of 3 items
      - make-signoff-1
-     - open
+     - met
    * - scan shift through every chain
-     - pending
+     - 16 chains, 33,006 of 33,006 flops
      - make-signoff-1
-     - open
+     - met
    * - four-state run through reset and one burst
-     - pending
+     - 24 burst words of 24 on ``dm_*`` without X or Z
      - make-signoff-1
-     - open
+     - met
    * - mutants caught by the top's testbench
      - 25 of 30, 26 needed
-     - CI
+     - make-signoff-1
      - open, on the pending list
 
-On the previous layout, the second of top-route-1, flat timing gave
-+21.8 ps of setup at SS and +7.3 ps of hold at FF, and the clock arrivals
-across the tile boundary spread by at most 24.4 ps (FF). The first sign-off
+The whole sign-off of make-signoff-1 gives the top SIGNOFF OPEN: 28 checks
+pass, and the only open one is the mutant score of the top's testbench. Its
+five survivors are reached by no specified input, and the pending list
+gives the reason for each. The block is therefore not signed off. The checks
+``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
+to judge, the antenna check because the kit has no antenna rules.
+
+The gate-level runs take every bench case on the synthesized and final
+netlists from three random starts and from all ones. In the top's runs the
+tiles are simulated from their RTL. The tile's final netlist passes the same
+runs in its own sign-off, and the four-state check takes both final
+netlists together. The crossings check searches ``func`` alone, because
+``shift`` only shifts the chains.
+
+ASAP7 has no LVS deck, so sign-off traces the metal and vias to the cells'
+pins and extracts no device, and it traces the tile to its pins without
+checking inside it. The design rule deck ran 258 rules on a sample of 212 of
+the die's 1,056 windows. Its 112,985 markers all fall in 14 rules that the
+kit's stock blocks break too, which sign-off does not judge. The first sign-off
 run, top-signoff-1 on the first layout of top-route-1, passed the gate-level
 runs and had five failures, whose causes were fixed before top-route-2. It
 was stopped in the design rule check and recorded nothing.
-
-The top is not signed off. Its verdict will come from make-signoff-1, the
-whole sign-off on top-route-2, which is pending. ASAP7 has no LVS deck, so
-sign-off traces the metal and vias to the cells' pins and extracts no
-device.
 
 phase_tile
 ----------

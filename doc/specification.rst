@@ -640,8 +640,8 @@ the die, VDD and VSS in a checkerboard, each a 16 um pad fed on every M9
 strap of its rail beneath it. The M9 straps are 3.2 um wide at a pitch of
 10.8 um for each rail, so that each pad covers at least one strap of its
 rail; with straps of 1.6 um at 21.6 um the drop was 3.93% (top-signoff-1),
-and with these it is 1.49% on VDD and 1.35% on VSS (top-route-2). The M8
-straps are 1.6 um wide at 10.8 um.
+and with these it is 1.89% on VDD and 1.93% on VSS in the whole sign-off
+run (make-signoff-1). The M8 straps are 1.6 um wide at 10.8 um.
 
 Clock tree
 ----------

@@ -33,7 +33,10 @@ Sign-off command
    SIGNOFF OPEN dingo_cpr (not signed off): 28 passed; open: mutants;
    not applicable: frozen, antenna, rebuilt, faults, record
 
-The top's only open item is the row ``dingo_cpr:mutants:all`` of
+The design rule check of the top ran the deck on 212 of the die's 1,056
+windows, which the command draws, and left 112,985 markers in 14 rules that
+stock blocks break too unjudged, as it says in its notes; the tile's ran
+whole. The top's only open item is the row ``dingo_cpr:mutants:all`` of
 signoff/pending: 25 of 30 mutants caught against 26, with five survivors
 that no specified input reaches (reasons in the row) and the control
 survivor, bit 24 of a 32-bit counter. The run wrote the top's figures to
@@ -62,7 +65,8 @@ runs/signoff.csv.
      - 400.4 / 297.5 / 239.0 ps
    * - static IR drop (limit 0.8% tile, 2.2% top)
      - 0.40%
-     - 1.93% (13.5 mV), fed at the bump array, 3 mW for each SRAM
+     - 1.89% on VDD, 1.93% (13.5 mV) on VSS, fed at the bump array, 3 mW for
+       each SRAM
    * - power on the workload
      - 10.65 mW
      - 234.5 mW, the tiles' 170.4 mW included
@@ -115,7 +119,7 @@ Flat timing of both levels, every tile's SPEF read by path, in ps:
      - +160.0
      - +7.3
      - +453.2 / +40.8
-     - not read here
+     - +491.4 / +31.5
    * - slow and fast, shift
      - +725.4, +809.8
      - +19.9, +7.3
