@@ -176,4 +176,16 @@ and a stage without global routing has no overflow or DRC count.
      - 1,989.4 tile, 8,860.9 top
      - make-signoff-1.rst
 
+   * - release-1.0
+     - 4955930 (tile), 9ffb052 (top)
+     - both
+     - signoff run --release on each level: FAIL on the mutation bars (and the top's levels check, which reads the tile's release run)
+     - as make-signoff-1
+     - 0
+     - as make-signoff-1
+     - as make-signoff-1
+     - 0
+     - as make-signoff-1
+     - release-1.0.rst
+
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
