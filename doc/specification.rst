@@ -219,11 +219,70 @@ to the last). Preamble distances therefore never enter a payload window,
 and the QPSK preamble, whose amplitude the block does not know, cannot pull
 the phase search of the payload.
 
-A tile's outputs for a word with ``bc_valid`` low are not defined, and the
-top never uses them. ``bc_flush`` makes every word that the tile holds, and
-every word that it loads while the flush is high, a word outside every
-segment, whatever its ``bc_valid`` was, so that no word from before a flush
-enters the window of a word after it.
+Tile framing and flush
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tile samples its ports at every rising edge of ``clk``. A word is
+accepted at edge e when ``bc_valid`` is high and ``bc_flush`` is low there,
+and it takes the test phase of the ``tile_index`` sampled with it. The
+word's results (``tr_metric``, ``tr_i`` and ``tr_q``) appear after edge
+e + 8, and the word is said to be delivered at that edge. The outputs change
+only at an edge that delivers a word, or at an edge of a flush as given
+below, and hold their value at every other edge. ``scan_out`` is not
+defined while ``scan_en`` is low.
+
+``bc_start`` and ``bc_end`` are read only with an accepted word. A window
+segment at the tile's ports is formed as follows:
+
+- An accepted word with ``bc_start`` begins a segment.
+- An accepted word without ``bc_start`` continues the segment of the word
+  accepted at the edge before it when that word left its segment open. A
+  word leaves its segment open when it began or continued a segment and
+  has no ``bc_end``.
+- Any other accepted word is a segment of its own, which no later word
+  continues. This covers a word without ``bc_start`` after a gap, after a
+  word with ``bc_end`` or after a flush.
+
+The window rule above then applies within each segment, so a word that is
+a segment of its own has the metric (sum of d over its eight symbols) >> 2
+for every symbol.
+
+``bc_flush`` is the tile's synchronous reset. After power-up the tile's
+registers are unknown, so a flush must come before the first word. Let the
+flush be high at edges f to f + L - 1. A flush of one cycle (L = 1) is
+enough; the top holds it for the core reset and ``FLUSH_CYCLES`` after it
+(Resets). For the words accepted since the previous flush ended, the
+outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word sampled at edge
+     - outcome
+   * - f - 7 or earlier
+     - delivered at e + 8 (at f + 1 at the latest), as without the flush
+   * - f - 6 and f - 5
+     - delivered at e + 8 if e + 8 <= f + L, with the window that it has
+       without the flush, and otherwise lost
+   * - f - 4 to f - 1
+     - delivered at e + 8 if e + 8 <= f + L, as a segment of its own, and
+       otherwise lost
+   * - f to f + L - 1
+     - not accepted, whatever ``bc_valid``, ``bc_start``, ``bc_end`` and
+       the data are
+   * - f + L and later
+     - accepted as usual; no segment is open at f + L, so that word begins
+       one only with ``bc_start``
+
+A lost word is never delivered. The flush clocks every stage at the edges
+f + 1 to f + L, and an edge among them that delivers no word leaves the
+outputs undefined until the next word is delivered. After a one-cycle flush
+in a continuous stream, for example, the word sampled at f - 7 is delivered
+at f + 1, the outputs then hold, and the first word sampled after the flush
+(at f + 1) is delivered at f + 9. The outputs are also undefined after
+power-up until the first word after the first flush is delivered. At the
+top, ``bc_valid`` is low during every flush and the outputs of a word with
+``bc_valid`` low are never used.
 
 Phase selection
 ~~~~~~~~~~~~~~~
