@@ -42,7 +42,7 @@ four-state: $(CHECKS)/cells.v
 	  status=$$?; grep -E 'FOUR-STATE|X or Z|edges|burst words|^word' $(CHECKS)/four_state/four_state.log; \
 	  test $$status -eq 0 && grep -q 'FOUR-STATE PASS' $(CHECKS)/four_state/four_state.log
 
-.PHONY: flat-timing hierarchy-skew slvt-share tile-utilization tile-channels own-checks
+.PHONY: flat-timing hierarchy-skew slvt-share tile-utilization tile-channels survivor-proof own-checks
 
 # final views of this level and of the tile it places
 FINAL ?= $(BUILD)/6_final
@@ -104,8 +104,17 @@ tile-channels:
 	python3 flow/checks/tile_channels.py --def $(FINAL).def > $(CHECKS)/tile_channels.log; \
 	  status=$$?; cat $(CHECKS)/tile_channels.log; exit $$status
 
+# the top's mutant in the tile's saturation, against the original for all 256 values
+SURVIVOR_BIT ?= 3
+survivor-proof:
+	@mkdir -p $(BUILD)/checks/survivor
+	python3 flow/checks/saturate_survivor.py --bit $(SURVIVOR_BIT) --output $(BUILD)/checks/survivor
+	$(call netlist_simulate,$(BUILD)/checks/survivor/files.f,saturate_survivor_tb,$(BUILD)/checks/survivor/survivor.log); \
+	  status=$$?; grep -E '^(value|SURVIVOR)' $(BUILD)/checks/survivor/survivor.log; \
+	  test $$status -eq 0 && grep -q '^SURVIVOR PROOF PASS' $(BUILD)/checks/survivor/survivor.log
+
 # every own check of both levels, each run to its end, with a table of results
-OWN_CHECKS = phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
+OWN_CHECKS = phase_tile:survivor-proof phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
   dingo_cpr:flat-timing dingo_cpr:hierarchy-skew dingo_cpr:slvt-share dingo_cpr:tile-channels \
   dingo_cpr:scan-shift dingo_cpr:four-state dingo_cpr:latency
 
