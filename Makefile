@@ -179,14 +179,20 @@ ci-signoff-tile ci-signoff-top: ci-signoff-%:
 # does not stop the rest, and the target fails if any step did
 signoff:
 	@mkdir -p build/logs
-	status=0; \
+	status=0; checks=pass; \
 	$(MAKE) LEVEL=phase_tile gds views-final image-final || status=1; \
 	$(MAKE) LEVEL=phase_tile signoff-level || status=1; \
 	$(MAKE) LEVEL=dingo_cpr gds image-final || status=1; \
 	$(MAKE) LEVEL=dingo_cpr signoff-level || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks || { status=1; checks=FAIL; }; \
 	$(MAKE) LEVEL=phase_tile handoff || status=1; \
 	$(MAKE) LEVEL=dingo_cpr handoff || status=1; \
+	for level in phase_tile dingo_cpr; do \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+	    build/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
+	  echo "make signoff: $$level $$verdict"; test "$$verdict" = PASS || status=1; \
+	done; \
+	echo "make signoff: own checks $$checks"; \
 	echo "make signoff: exit $$status"; exit $$status
 
 # own bench: cycles from a tile's output register to the dm_ port, at most 8
