@@ -25,58 +25,26 @@
     "sync": true
   },
   "bench": {
-    "top": "dingo_tb",
+    "top": "phase_tile_tb",
     "files": [
-      "rtl/common/sync_2ff.sv",
-      "rtl/common/sram_256x64.sv",
-      "rtl/top/broadcast.sv",
-      "rtl/top/burst_buffer.sv",
-      "rtl/top/burst_descriptors.sv",
-      "rtl/top/compare_select.sv",
-      "rtl/top/cordic_vector.sv",
-      "rtl/top/est_conj_product.sv",
-      "rtl/top/est_first_pass.sv",
-      "rtl/top/est_known_data.sv",
-      "rtl/top/est_phase_gen.sv",
-      "rtl/top/est_second_pass.sv",
-      "rtl/top/est_sine_lookup.sv",
-      "rtl/top/estimate_registers.sv",
-      "rtl/top/framing_line.sv",
-      "rtl/top/freq_estimator.sv",
-      "rtl/top/input_stage.sv",
-      "rtl/top/output_sequencer.sv",
-      "rtl/top/output_stage.sv",
-      "rtl/top/parameter_latch.sv",
-      "rtl/top/phase_accumulator.sv",
-      "rtl/top/phase_select.sv",
-      "rtl/top/preamble_capture.sv",
-      "rtl/top/reg_file.sv",
-      "rtl/top/reset_control.sv",
-      "rtl/top/status_counters.sv",
-      "rtl/top/unwrap.sv",
-      "rtl/top/dingo_cpr.sv",
-      "tb/dingo_tb.sv"
+      "tb/tile_bench/phase_tile_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 10,
+    "seconds": 4,
     "timescale": "1ns/1ps",
-    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
-      "+case=workload",
-      "+case=counters",
-      "+case=short_idle",
-      "+case=resets",
-      "+case=rules",
-      "+case=residual",
-      "+case=frequency",
-      "+case=axi_reset",
-      "+case=preamble_power",
-      "+case=quadrant",
-      "+case=bypass",
-      "+case=random"
+      "+test=workload",
+      "+test=flush_table +seed=1 +tile=0",
+      "+test=flush_table +seed=2 +tile=8",
+      "+test=flush_segments +seed=3 +tile=5",
+      "+test=flush_close +seed=4 +tile=12",
+      "+test=flush_close +seed=5 +tile=6",
+      "+test=framing +seed=6 +tile=2",
+      "+test=framing +seed=7 +tile=14",
+      "+test=data +seed=8 +tile=7",
+      "+test=data +seed=9 +tile=15",
+      "+test=random +seed=10 +tile=1",
+      "+test=index +seed=11 +tile=10"
     ]
   },
   "spec": "doc/specification.rst",

@@ -37,28 +37,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# the top's SRAM, simulated by the top's bench that tests the tile where it stands
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after the first placement"
 
+[power]
+workload = "test=workload"
+
 [files]
 synth = "build/phase_tile/1_synth.v"
 def = "build/phase_tile/6_final.def"
 gds = "build/phase_tile/6_final.gds"
-
-# the tile's own bench at its ports, with flushes inside segments
-[[extra_bench]]
-top = "phase_tile_tb"
-files = ["tb/tile_bench/phase_tile_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+tile=0 +seed=1", "+tile=8 +seed=2", "+tile=15 +seed=3"]
 
 # with 16 tiles every test phase is a multiple of 64, so the two low bits of
 # each broadcast phase never carry into the table index (the sum's upper ten
