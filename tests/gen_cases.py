@@ -225,6 +225,10 @@ class Case:
         return files
 
 
+def even(edge):
+    return edge + edge % 2
+
+
 def pack(values, width):
     mask = (1 << width) - 1
     return sum((int(v) & mask) << (width * j) for j, v in enumerate(values))
@@ -342,7 +346,11 @@ def resets(model):
         "accesses at the first edge after them, reads during the resets, and core",
         "resets while a burst is broadcast to the tiles, before the last word of its",
         "preamble segment and one word into its payload segment (when its first two",
-        "words have left).",
+        "words have left). Then core resets with one burst leaving and the next one",
+        "open, at edges where the estimator waits for the first CORDIC, runs its",
+        "second pass, waits for the second CORDIC, writes LAST_FREQ and loads the",
+        "multiples of F, one of them followed by a second reset 7 cycles later. Each",
+        "is followed by a bypass burst at r1 + 1 and reads in the first AXI cycle.",
     ])
     case.begin()
 
@@ -400,8 +408,37 @@ def resets(model):
     case.read(BURSTS_OUT, at=2340)
     case.burst(2360, 24, phase=290)
 
-    done = 2360 + 23 + LATENCY
-    case.read_counters(at=done + 4)
+    # resets in each estimator state, with one burst leaving and the next one open
+    fixed = freq_word(0.003)
+    case.write(FIXED_FREQ, fixed, at=2700)
+    edge = 2800
+    for number, offset in enumerate((140, 170, 200, 211, 212)):
+        chain = 2 + number % 2
+        channel = dict(phase=case.random_phase(), freq=0.01 + 0.004 * number)
+        for index in range(chain - 1):
+            case.burst(edge + 256 * index, 250, check=None, **channel)
+        last = edge + 256 * (chain - 1)
+        case.faulty(last, offset + 2, "lost", end=False, **channel)
+        case.write(CTRL, ENABLE | BYPASS, at=even(max(case.next_edge["write"], last + 8)))
+
+        # first reset edge at the last burst's start + offset
+        release = last + offset + 2
+        case.hold_reset(release - 4, 4)
+        if offset == 200:
+            # a second reset while the first one's framing still runs toward the unwrap
+            case.hold_reset(release + 7, 4)
+            release += 11
+        case.read(LAST_FREQ, at=even(max(case.next_edge["read"], release + 1)))
+        case.read(BURSTS_IN)
+
+        # bypass burst taken at r1 + 1
+        case.burst(release + 1, 24, phase=case.random_phase(), freq=fixed / (1 << 20))
+        case.read_estimate(at=even(release + 1 + 244))
+        case.write(CTRL, ENABLE, at=even(max(case.next_edge["write"], release + 9)))
+        edge = release + 1 + 256
+
+    done = edge - 256 + 23 + LATENCY
+    case.read_counters(at=even(done + 4))
     case.read_estimate()
     case.run(model, done + 30)
 
@@ -419,8 +456,11 @@ def rules(model):
         "taken out of the discard state, a 16-word burst, a one-word burst, a burst",
         "while ENABLE is clear, an early valid gap (dropped), a 1,000-word burst with",
         "a gap at word 600 (cut: dm_end and dm_abort), second eq_start at words 40",
-        "and 256, a gap at word 255 (dropped), discard until eq_end, and a clean",
-        "burst at the end.",
+        "and 256, a gap at word 255 (dropped), and discard until eq_end. Then drops",
+        "at age 255 by a gap and by a second eq_start, each followed by a burst at",
+        "age 256, four 17-word bursts at the minimum spacing, and in bypass a drop at",
+        "age 255, a drop during the CORDIC, and cuts by a gap and by a second",
+        "eq_start, each followed by a burst at the next edge. A clean burst ends it.",
     ])
     case.begin()
     case.burst(64, 32, phase=15)
@@ -439,7 +479,30 @@ def rules(model):
     case.faulty(3184, 300, "dropped", gap=255, phase=5)
     case.burst(3500, 32, phase=65)
 
-    done = 3500 + 31 + LATENCY
+    # drops at age 255, each followed by a burst at age 256
+    edge = case.faulty(3800, 255, "dropped", gap=255, end=False, phase=100)
+    for index in range(4):
+        case.burst(edge + 256 * index, 17, phase=case.random_phase(), freq=0.01)
+    edge = case.faulty(edge + 1024, 256, "dropped", restart=255, end=False, phase=200)
+    case.burst(edge, 17, phase=case.random_phase())
+
+    # the same in bypass, then cuts each followed by a burst at the next edge
+    fixed = freq_word(-0.006)
+    freq = dm.signed(fixed, 20) / (1 << 20)
+    case.write(FIXED_FREQ, fixed, at=edge + 40)
+    case.write(CTRL, ENABLE | BYPASS)
+    edge = case.faulty(edge + 256, 255, "dropped", gap=255, end=False, phase=300, freq=freq)
+    case.burst(edge, 40, phase=case.random_phase(), freq=freq)
+    case.faulty(edge + 256, 45, "dropped", gap=45, end=False, phase=30, freq=freq)
+    edge = case.faulty(edge + 512, 280, "cut", gap=280, end=False, phase=120, freq=freq)
+    case.burst(edge, 40, phase=case.random_phase(), freq=freq)
+    edge = case.faulty(edge + 256, 271, "cut", restart=270, end=False, phase=210, freq=freq)
+    case.burst(edge, 40, phase=case.random_phase(), freq=freq)
+    case.write(CTRL, ENABLE, at=even(edge + 8))
+    case.burst(edge + 256, 32, phase=65)
+    edge += 256
+
+    done = edge + 31 + LATENCY
     case.read_counters(at=done + 4)
     case.read_estimate()
     case.run(model, done + 30)
@@ -492,6 +555,9 @@ def axi_reset(model):
         "keep counting, ENABLE reads 0 and the next eq_start is not taken), then",
         "a core reset alone while one burst leaves and the next arrives (register",
         "file unchanged). AXI accesses and reads in the first cycle after each.",
+        "Both resets released on different edges, the core one edge first (its",
+        "eq_start at r1 + 1 is not taken) and the register file first, configured",
+        "before the core's release (its eq_start at r1 + 1 is taken).",
     ])
     case.begin()
     case.burst(64, 200, phase=35, freq=0.01)
@@ -515,8 +581,28 @@ def axi_reset(model):
     case.read(PREAMBLE0 + 28)
     case.burst(1400, 64, phase=255)
 
-    done = 1400 + 63 + LATENCY
-    case.read_counters(at=done + 4)
+    # both resets, the core released one edge before the register file
+    case.hold_reset(1800, 9)
+    case.hold_reset(1800, 10, core=False, axi=True)
+    case.burst(1810, 20, check=None, expect="ignored", phase=20)
+    case.read(BURSTS_IN, at=1810, accepted=1814)
+    case.read(CTRL)
+    case.configure(at=1810, accepted=1814)
+    case.burst(1900, 24, phase=95)
+
+    # both resets, the register file released first and configured before the core
+    case.hold_reset(2200, 48)
+    case.hold_reset(2200, 6, core=False, axi=True)
+    case.read(STATUS, at=2206, accepted=2210)
+    case.read(PREAMBLE0)
+    case.configure(at=2206, accepted=2210)
+    case.burst(2249, 24, phase=185)
+    case.read(BURSTS_IN, at=2250)
+    case.write(CLEAR, ALL_COUNTERS, at=2250)
+    case.read(BURSTS_IN)
+
+    done = 2249 + 23 + LATENCY
+    case.read_counters(at=even(done + 4))
     case.read_estimate()
     case.run(model, done + 30)
     return case
