@@ -463,7 +463,10 @@ k_s is handled by its age a = k_f - k_s:
 After a fault, input is discarded until a word with ``eq_end``, or until a
 new ``eq_start``, which is taken as a burst attempt. A burst that is dropped
 or cut never changes the output of the burst ahead of it, and a dropped
-burst's estimate is discarded. ``CTRL.ENABLE`` only decides whether a new
+burst's estimate is used for no output word. ``LAST_FREQ`` and
+``LAST_PHASE`` still show it when the estimator finished before the drop
+(it finishes no later than edge k_s + 240, so a drop at an age of 241 to 255
+always leaves it there). ``CTRL.ENABLE`` only decides whether a new
 ``eq_start`` is taken; a burst that is open when it falls continues.
 
 ``BURSTS_IN``, ``DROPPED`` and ``ABORTED`` count at the edge after the one
