@@ -8,12 +8,11 @@ dingo_cpr,exceptions,4
 dingo_cpr,hold_slack_ns,0.007546
 dingo_cpr,max_delays_ns,0.888889
 dingo_cpr,period_ns,0.888889
-dingo_cpr,power_mw,234.5
+dingo_cpr,power_mw,257.817
 dingo_cpr,setup_slack_ns,0.099414
 dingo_cpr,synth_cells,32430
 dingo_cpr,timed_endpoints,41240
 dingo_cpr,wire_length_um,763639
-phase_tile,bench_symbols_per_cycle,8
 phase_tile,cell_area_um2,1989.4
 phase_tile,core_area_um2,3433.42
 phase_tile,die_area_um2,3696.79
@@ -21,7 +20,7 @@ phase_tile,excepted_endpoints,0
 phase_tile,exceptions,2
 phase_tile,hold_slack_ns,0.007282
 phase_tile,period_ns,0.888889
-phase_tile,power_mw,10.6547
+phase_tile,power_mw,12.112
 phase_tile,setup_slack_ns,0.026433
 phase_tile,synth_cells,13396
 phase_tile,timed_endpoints,6488
