@@ -133,20 +133,24 @@ the block at least as densely.
      - run
    * - inside a tile
      - 0.8%
-     - 0.40% (2.81 mV on ``VSS``, 0.36% on ``VDD``)
-     - tile-signoff-2
+     - 0.45% (3.15 mV on ``VSS``, 0.40% on ``VDD``)
+     - release-1.1
    * - bumps to the tiles' pins
      - 2.2%
      - 1.89% (13.3 mV) on ``VDD``, 1.93% (13.5 mV) on ``VSS``
      - make-signoff-1
    * - power on the workload
      -
-     - 10.65 mW for each tile, 234.5 mW for the block with its tiles
-     - tile-signoff-2, make-signoff-1
+     - 12.11 mW for each tile, 257.8 mW for the block with its tiles
+     - release-1.1
 
-Power is taken at the typical corner on the bench case ``workload``, with
+Power is taken at the typical corner on each level's workload run, with
 the activity of a run without cell delays, so glitch power is left out. The
-block's 234.5 mW includes the tiles' 170.4 mW and the SRAMs. The top's drop
+tile's run (``test=workload`` of its own bench) sends a word in every
+cycle, 16-QAM bursts with their QPSK preambles, and each copy at the top
+counts with it. The block's 257.8 mW includes the tiles' 193.8 mW and the
+SRAMs. With the top's bench in place of the tile's own, release-1.0 read
+10.65 mW a tile and 234.5 mW in all. The top's drop
 is that of the whole sign-off run, fed at the bump array. Runs of the power
 and IR checks alone on the same layout read 1.49% on ``VDD`` and 1.35%
 on ``VSS`` (top-route-2). With the earlier mesh, 1.6 um straps every
@@ -448,8 +452,9 @@ Sign-off state
      - ``make latency`` at b5927e9
      - met
    * - tile sign-off
-     - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF
-     - tile-signoff-2, make-signoff-1
+     - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS
+       at the release bars on the tile's own bench
+     - tile-signoff-2, make-signoff-1, release-1.1
      - signed off
    * - top setup at SS and hold at FF, flow's own extraction
      - +25.8 ps and +3.3 ps, 0 router violations
@@ -489,14 +494,17 @@ Sign-off state
      - make-signoff-1
      - met
    * - mutants caught by the top's testbench
-     - 25 of 30, 26 needed
-     - make-signoff-1
+     - 25 of 30, 26 needed (85% at a release); 25 of 29 with survivor 21
+       set aside by the own check ``survivor-proof``
+     - make-signoff-1, release-1.1
      - open, on the pending list
 
 The whole sign-off of make-signoff-1 gives the top SIGNOFF OPEN: 28 checks
 pass, and the only open one is the mutant score of the top's testbench. Its
 five survivors are reached by no specified input, and the pending list
-gives the reason for each. The block is therefore not signed off. The checks
+gives the reason for each. Release-1.1 added tests nearest each of them,
+which catch none, and an exhaustive check that shows one of them
+equivalent. The block is therefore not signed off. The checks
 ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
 to judge, the antenna check because the kit has no antenna rules.
 
@@ -547,11 +555,11 @@ one test phase on all eight symbols of every word.
      - 7.5 ps, 4.2 ps
      - tile-signoff-2
    * - static IR drop, power on the workload
-     - 0.40%, 10.65 mW
-     - tile-signoff-2
+     - 0.45% (VSS), 12.11 mW
+     - release-1.1
    * - sign-off
-     - SIGNOFF PASS
-     - tile-signoff-2
+     - SIGNOFF PASS, and at the release bars
+     - release-1.1
 
 All 410 signal pins lie on the bottom edge on M5, from x = 0.624 to 73.152
 um in the frame of the tile, with ``clk`` at x = 37.212 um, the middle of

@@ -187,5 +187,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-1
      - release-1.0.rst
+   * - release-1.1
+     - a2eda73 (benches), layouts of make-signoff-1
+     - both
+     - tile: whole run and release run on its own bench, SIGNOFF PASS; top: power, levels, IR and mutants alone (25 of 30)
+     - as make-signoff-1
+     - 0
+     - as make-signoff-1
+     - as make-signoff-1
+     - 0
+     - as make-signoff-1
+     - release-1.1.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
