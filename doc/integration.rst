@@ -137,8 +137,8 @@ the block at least as densely.
      - release-1.1
    * - bumps to the tiles' pins
      - 2.2%
-     - 1.89% (13.3 mV) on ``VDD``, 1.93% (13.5 mV) on ``VSS``
-     - make-signoff-1
+     - 2.12% (14.8 mV) on ``VDD``, 2.17% (15.2 mV) on ``VSS``
+     - release-1.1
    * - power on the workload
      -
      - 12.11 mW for each tile, 257.8 mW for the block with its tiles
@@ -157,12 +157,16 @@ on ``VSS`` (top-route-2). With the earlier mesh, 1.6 um straps every
 21.6 um on which not every pad met a strap of its rail, the drop on ``VDD``
 was 3.93% (top-signoff-1).
 
+With the tiles at the 12.11 mW of their own workload the top's drop is
+2.12% on ``VDD`` and 2.17% on ``VSS`` (release-1.1), 0.03% under the limit.
+make-signoff-1 read 1.89% and 1.93% with the tiles at 10.65 mW.
+
 The drop in the chip's own grid and bumps is not part of the figures. The
-worst drops of the two levels add up to 2.25% on ``VDD`` (1.89% and
-0.36%) and 2.33% on ``VSS`` (1.93% and 0.40%), so a chip that holds the
-whole path from its supply to the cells to 3% may use 0.75% (5.2 mV) on
-``VDD`` and 0.67% (4.7 mV) on ``VSS`` up to the M9 straps
-(make-signoff-1).
+worst drops of the two levels add up to 2.52% on ``VDD`` (2.12% and
+0.40%) and 2.62% on ``VSS`` (2.17% and 0.45%), so a chip that holds the
+whole path from its supply to the cells to 3% may use 0.48% (3.4 mV) on
+``VDD`` and 0.38% (2.7 mV) on ``VSS`` up to the M9 straps
+(release-1.1).
 
 Clocks
 ------
@@ -474,8 +478,8 @@ Sign-off state
      - make-signoff-1
      - met
    * - static IR drop of the top with the bump array (limit 2.2%)
-     - 1.89% on ``VDD``, 1.93% (13.5 mV) on ``VSS``
-     - make-signoff-1
+     - 2.12% on ``VDD``, 2.17% (15.2 mV) on ``VSS``
+     - release-1.1
      - met
    * - DRC and LVS of the top
      - 0 DRC violations on 212 of 1,056 windows, no short, no open net

@@ -46,8 +46,8 @@ and its mutation run used the cases of commit 7792cfa):
      - 1 min
    * - ``--only ir``
      - dingo_cpr
-     - see below
-     -
+     - PASS, 2.12% on VDD, 2.17% on VSS
+     - 23 min
    * - ``--only mutants``
      - dingo_cpr
      - 25 of 30, the same five survivors
@@ -115,9 +115,15 @@ before a flush).
    * - tile IR drop, VDD and VSS
      - 0.36%, 0.40%
      - 0.40%, 0.45%
+   * - top IR drop at the bump array, VDD and VSS (limit 2.2%)
+     - 1.89%, 1.93%
+     - 2.12%, 2.17%
 
 The tile's power rose because the new workload sends a word in every
-cycle. The top's figure counts each copy with the tile's own run.
+cycle. The top's figure counts each copy with the tile's own run, and so
+does its drop, which now lies 0.03% under its limit of 2.2%. That margin
+is thin: a heavier tile workload or a denser top would break it, and the
+straps or the bump pitch would then have to change.
 
 The top's survivors
 -------------------
