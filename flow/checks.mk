@@ -42,7 +42,7 @@ four-state: $(CHECKS)/cells.v
 	  status=$$?; grep -E 'FOUR-STATE|X or Z|edges|burst words|^word' $(CHECKS)/four_state/four_state.log; \
 	  test $$status -eq 0 && grep -q 'FOUR-STATE PASS' $(CHECKS)/four_state/four_state.log
 
-.PHONY: flat-timing hierarchy-skew slvt-share tile-utilization tile-channels survivor-proof own-checks
+.PHONY: flat-timing hierarchy-skew slvt-share tile-utilization tile-channels survivor-proof survivor-proofs own-checks
 
 # final views of this level and of the tile it places
 FINAL ?= $(BUILD)/6_final
@@ -113,10 +113,33 @@ survivor-proof:
 	  status=$$?; grep -E '^(value|SURVIVOR)' $(BUILD)/checks/survivor/survivor.log; \
 	  test $$status -eq 0 && grep -q '^SURVIVOR PROOF PASS' $(BUILD)/checks/survivor/survivor.log
 
+# the top's other survivors, each against the original in the block that also holds its consumers,
+# side by side on one thread each
+SURVIVORS ?= 15 16 17 24
+SURVIVOR_TIMEOUT ?= 1800
+SURVIVOR_OPTIONS ?=
+
+survivor-proofs:
+	@mkdir -p $(BUILD)/checks/survivors
+	@for number in $(SURVIVORS); do \
+	  folder=$(BUILD)/checks/survivors/$$number; log=$$folder.log; rm -rf $$folder; \
+	  { python3 flow/checks/survivor_proofs.py --survivor $$number --timeout $(SURVIVOR_TIMEOUT) $(SURVIVOR_OPTIONS) \
+	      --output $$folder > $$log 2>&1 \
+	    && SURVIVOR_SCRIPT=$$folder/survivor_read.ys SURVIVOR_MODEL=$$folder/survivor.il \
+	      yosys -q -l $$folder/model.log -y flow/checks/survivor_model.py >> $$log 2>&1 \
+	    && (cd $$folder && sby -f survivor.sby) >> $$log 2>&1; } & \
+	done; wait
+	@status=0; for number in $(SURVIVORS); do \
+	  log=$(BUILD)/checks/survivors/$$number.log; \
+	  grep -E '^(survivor|block|cut|lemmas|assumed|proof)|summary: (engine_0 .*returned|Elapsed clock| +failed)|DONE' $$log; \
+	  if grep -q 'DONE (PASS, rc=0)' $$log; then echo "SURVIVOR $$number PROOF PASS"; \
+	  else echo "SURVIVOR $$number PROOF FAIL, see $$log"; status=1; fi; echo; \
+	done; exit $$status
+
 # every own check of both levels, each run to its end, with a table of results
 OWN_CHECKS = phase_tile:survivor-proof phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
   dingo_cpr:flat-timing dingo_cpr:hierarchy-skew dingo_cpr:slvt-share dingo_cpr:tile-channels \
-  dingo_cpr:scan-shift dingo_cpr:four-state dingo_cpr:latency
+  dingo_cpr:scan-shift dingo_cpr:four-state dingo_cpr:latency dingo_cpr:survivor-proofs
 
 own-checks:
 	@results=; status=0; for check in $(OWN_CHECKS); do \
