@@ -198,5 +198,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-1
      - release-1.1.rst
+   * - survivor-proofs
+     - 734710c
+     - top
+     - own proofs of survivors 15, 16, 17 and 24, all unbounded PASS; the command's mutation check alone under signoff 1.6d, 25 of 30 again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - survivor-proofs.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
