@@ -57,3 +57,42 @@ hold-buffers: $(BUILD)/$(HOLD_STAGE).odb
 	  $(call layout,flow/dingo_cpr/hold_buffers.tcl,$(LOGS)/$(HOLD_STAGE).hold_buffers.log) > /dev/null \
 	  || { tail -n 20 $(LOGS)/$(HOLD_STAGE).hold_buffers.log; exit 1; }
 	cat $(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt
+
+# hold buffers by stage and path, with the terms of each path's hold check, on a routed build and its sign-off
+# results (HOLD_SOURCE holds dingo_cpr, phase_tile and signoff/dingo_cpr); then each repair stage is run again
+# up to its hold repair, to time the endpoints it padded as it saw them
+HOLD_SOURCE ?= build
+hold_top = $(HOLD_SOURCE)/dingo_cpr
+hold_tile = $(HOLD_SOURCE)/phase_tile
+hold_signoff = $(HOLD_SOURCE)/signoff/dingo_cpr
+HOLD_STAGE_DEFS = $(foreach stage,4_1_cts 4_2_cts_repair 5_1_grt,$(hold_top)/$(stage).def)
+HOLD_INPUTS = $(HOLD_STAGE_DEFS) $(hold_top)/4_1_cts.odb $(hold_top)/4_2_cts_repair.odb $(hold_top)/6_final.def \
+  $(hold_tile)/phase_tile.lef $(hold_tile)/phase_tile_slow.lib $(hold_tile)/phase_tile_fast.lib \
+  $(hold_tile)/reports/6_final.clock.rpt $(hold_signoff)/parasitics/FF.spef $(hold_signoff)/power/instances.tsv \
+  $(hold_signoff)/report.json
+HOLD_REPAIR_MARGIN ?= $(HOLD_SLACK_MARGIN)
+hold_tile_insertion = $(shell awk '/^mean arrival of core_clk, fast/ { print $$6 }' $(hold_tile)/reports/6_final.clock.rpt 2>/dev/null)
+hold_views = SLOW_MACRO_LIB_FILES="$(sram_lib) $(hold_tile)/phase_tile_slow.lib" \
+  FAST_MACRO_LIB_FILES="$(sram_lib) $(hold_tile)/phase_tile_fast.lib" \
+  ADDITIONAL_LEFS="$(filter-out $(tile_views).lef,$(ADDITIONAL_LEFS)) $(hold_tile)/phase_tile.lef"
+
+.PHONY: hold-causes
+hold-causes: private NUM_CORES = 4
+hold-causes:
+	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
+	@for input in $(HOLD_INPUTS); do test -f $$input || { echo "hold-causes: $$input is missing" >&2; exit 1; }; done
+	CORNERS=fast $(hold_views) HOLD_DEF=$(hold_top)/6_final.def HOLD_STAGE_DEFS="$(HOLD_STAGE_DEFS)" \
+	  HOLD_TILE_INSERTION=$(hold_tile_insertion) HOLD_SPEF=$(hold_signoff)/parasitics/FF.spef \
+	  HOLD_POWER=$(hold_signoff)/power/instances.tsv HOLD_SIGNOFF_REPORT=$(hold_signoff)/report.json \
+	  HOLD_CAUSE_REPORT=$(LAYOUT_REPORTS)/hold_causes.rpt HOLD_PADDED_ENDS=$(LAYOUT_REPORTS)/hold_causes.%s.ends \
+	  $(call layout,flow/dingo_cpr/hold_causes.tcl,$(LOGS)/hold_causes.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/hold_causes.log; exit 1; }
+	for step in 4_1_cts:4_2_cts_repair 4_2_cts_repair:5_1_grt; do \
+	  stage=$${step#*:}; \
+	  $(hold_views) LAYOUT_INPUT=$(hold_top)/$${step%:*}.odb LAYOUT_OUTPUT=$(BUILD)/hold_padding HOLD_PADDING_STAGE=$$stage \
+	    HOLD_PADDED_ENDS=$(LAYOUT_REPORTS)/hold_causes.$$stage.ends HOLD_REPAIR_MARGIN=$(HOLD_REPAIR_MARGIN) \
+	    HOLD_PADDING_REPORT=$(LAYOUT_REPORTS)/hold_padding.$$stage.rpt \
+	    $(call layout,flow/dingo_cpr/hold_padding.tcl,$(LOGS)/hold_padding.$$stage.log) > /dev/null \
+	    || { tail -n 20 $(LOGS)/hold_padding.$$stage.log; exit 1; }; \
+	done
+	cat $(LAYOUT_REPORTS)/hold_causes.rpt $(LAYOUT_REPORTS)/hold_padding.*.rpt
