@@ -45,20 +45,24 @@ clean checkout, which also ran the own checks on the routed netlists.
      - The ``axi_clk`` tree is built to the insertion delay of those core
        registers, within 40 ps.
      - Own skew script at every corner, and the hold buffer count in the run
-       record. Closed in part. The own skew check of make-signoff-1 reads
-       the 364 ``axi_clk`` registers of the routed top on extracted
-       parasitics at 413.5 to 417.8 ps (SS), 298.3 to 303.3 ps (TT) and
-       230.7 to 236.0 ps (FF), against 400.9 to 418.2, 294.3 to 309.5 and
-       233.0 to 251.2 ps for the top's ``core_clk`` registers. No
-       ``axi_clk`` register is more than 16.9 ps (SS), 11.2 ps (TT) or
-       20.5 ps (FF) from any core register of the top, the 515 beside the
-       register file included. The tree step delays the ``axi_clk`` root
-       by 14 buffers, which leaves its registers a mean 6.0 ps after those
-       515 on estimated wires. The check prints the ``axi_clk`` group but
-       does not judge it. Open for the hold padding: top-route-2 counts
-       6,024 hold buffers after the tree and another 4,745 at global
-       routing for the whole top, and no run record counts the buffers on
-       the register-file paths apart.
+       record. Closed. The own skew check of make-signoff-1 reads the 364
+       ``axi_clk`` registers of the routed top on extracted parasitics at
+       413.5 to 417.8 ps (SS), 298.3 to 303.3 ps (TT) and 230.7 to 236.0 ps
+       (FF), against 400.9 to 418.2, 294.3 to 309.5 and 233.0 to 251.2 ps
+       for the top's ``core_clk`` registers, and make-signoff-2 repeats the
+       layout. Run hold-buffers counts the padding on the register-file
+       paths apart: 556 of the top's 10,853 hold buffers (47.7 um2), 493
+       added after the tree and 63 at global routing, against the 2,500
+       first feared. 524 lie on the 287 paths from ``axi_clk`` to
+       ``core_clk`` (504 into ``u_parameter_latch``), 27 on 18 paths within
+       ``axi_clk`` and 5 on 3 paths back. At the fast corner the ``axi_clk``
+       registers launch a median 13.7 ps before the core registers they
+       feed, since the root's delay chain is tuned on the slow corner's
+       arrivals, and the two clocks share no clock path on the die, so none
+       of the 23.1 ps derate is credited. Without their buffers 42 of the
+       287 paths miss hold at sign-off, the worst by 6.1 ps, and the other
+       464 buffers pad paths that meet hold without them. Tuning the chain
+       on the fast corner's arrivals would take up the 13.7 ps (not tried).
    * - R3
      - A tile core sized from the synthesized area at 58% ends at 67 to 77%
        after the scan swap and repair.
@@ -259,6 +263,4 @@ clean checkout, which also ran the own checks on the routed netlists.
        preambles, checks that each rounds up, and stops if any symbol of the
        model's output differs from the transmitted one.
 
-Sixteen rows are closed, and R2 is closed in part. It still needs a count
-of the hold buffers on the paths between the register file and the core,
-which the run records give only for the whole top.
+Seventeen rows are closed.

@@ -209,5 +209,16 @@ and a stage without global routing has no overflow or DRC count.
      - n/a
      - n/a
      - survivor-proofs.rst
+   * - hold-buffers
+     - d7be37b (layout of make-signoff-2)
+     - top
+     - hold buffers counted by stage, path group and cause, no change to the layout: 10,853, of which 7,753 pad paths that meet hold without them
+     - n/a
+     - n/a
+     - +7.5 top
+     - n/a
+     - n/a
+     - 922.9 in hold buffers
+     - hold-buffers.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
