@@ -12,7 +12,9 @@ in the dingo-cpr specification and the dingo-cpr interface.
 
 Figures below name the run that made them, by the name of its run record.
 make-signoff-1 is the whole sign-off of both levels from a clean checkout,
-on the tile of tile-signoff-2 and the top of top-route-2.
+on the tile of tile-signoff-2 and the top of top-route-2. make-signoff-2
+repeats it from a clean checkout of commit d7be37b with the tile's own bench
+and the top's latest cases, and gives the same layouts and figures.
 
 Outline and pins
 ----------------
@@ -458,7 +460,8 @@ Sign-off state
    * - tile sign-off
      - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS
        at the release bars on the tile's own bench
-     - tile-signoff-2, make-signoff-1, release-1.1
+     - make-signoff-2 (tile-signoff-2, make-signoff-1 and release-1.1
+       before it)
      - signed off
    * - top setup at SS and hold at FF, flow's own extraction
      - +25.8 ps and +3.3 ps, 0 router violations
@@ -479,7 +482,7 @@ Sign-off state
      - met
    * - static IR drop of the top with the bump array (limit 2.2%)
      - 2.12% on ``VDD``, 2.17% (15.2 mV) on ``VSS``
-     - release-1.1
+     - release-1.1, make-signoff-2
      - met
    * - DRC and LVS of the top
      - 0 DRC violations on 212 of 1,056 windows, no short, no open net
@@ -498,17 +501,24 @@ Sign-off state
      - make-signoff-1
      - met
    * - mutants caught by the top's testbench
-     - 25 of 30, 26 needed (85% at a release); 25 of 29 with survivor 21
-       set aside by the own check ``survivor-proof``
-     - make-signoff-1, release-1.1
+     - 25 of 30, 26 needed (85% at a release); the five survivors are
+       proved equivalent by the own checks ``survivor-proof`` and
+       ``survivor-proofs``, 25 of 25 with them set aside
+     - make-signoff-2, survivor-proofs
      - open, on the pending list
 
-The whole sign-off of make-signoff-1 gives the top SIGNOFF OPEN: 28 checks
-pass, and the only open one is the mutant score of the top's testbench. Its
-five survivors are reached by no specified input, and the pending list
-gives the reason for each. Release-1.1 added tests nearest each of them,
-which catch none, and an exhaustive check that shows one of them
-equivalent. The block is therefore not signed off. The checks
+The whole sign-off of make-signoff-2, like that of make-signoff-1, gives
+the top SIGNOFF OPEN: 28 checks pass, and the only open one is the mutant
+score of the top's testbench, 25 of 30. The sign-off command's own proof of
+each survivor stops undecided at its CPU limit. The project's own checks
+prove all five equivalent to the design from an all-zero start (survivor 21
+for all 256 values of the saturation stage, survivors 15, 16, 17 and 24 by
+unbounded proofs of the blocks that hold them, under the specification's
+rules for ``scan_en``, the core reset's length and the buffer's word
+counter), so no input that the specification allows tells them from the
+design (runs survivor-proofs). The command counts them as survivors all the
+same, and its release run of the top fails on the mutation bar. The block is
+therefore not signed off. The checks
 ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
 to judge, the antenna check because the kit has no antenna rules.
 

@@ -220,5 +220,16 @@ and a stage without global routing has no overflow or DRC count.
      - n/a
      - 922.9 in hold buffers
      - hold-buffers.rst
+   * - make-signoff-2
+     - d7be37b
+     - both
+     - clean-clone make signoff, then --release on each level: tile SIGNOFF PASS twice; top SIGNOFF OPEN, and FAIL at the release on the mutation bar (25 of 30); layouts the same files as make-signoff-1's
+     - +26.4 tile, +99.4 top, +21.8 flat
+     - 0
+     - +7.3 tile, +7.5 top, +7.3 flat
+     - as make-signoff-1
+     - 0
+     - 1,989.4 tile, 8,860.9 top
+     - make-signoff-2.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
