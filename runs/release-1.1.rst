@@ -176,3 +176,10 @@ Not checked here: the top's whole sign-off with the new benches (timing,
 design rules and LVS are those of make-signoff-1, whose layout is
 unchanged), the top's release run, and a clean-clone rebuild of both
 levels.
+
+These three were run later, from a clean clone of commit d7be37b, and are
+recorded in make-signoff-2: the layouts came out the same files, the top's
+whole run gave SIGNOFF OPEN on the mutation score alone, and its release
+run SIGNOFF FAIL on that bar alone. Survivors 15, 16, 17 and 24 were then
+proved equivalent by the own check ``survivor-proofs`` (run
+survivor-proofs).
