@@ -15,18 +15,26 @@ $(eval $(call stage,4_2_cts_repair,$(BUILD)/4_1_cts.odb,flow/scripts/cts_repair.
 
 $(eval $(call stage,5_1_grt,$(BUILD)/4_2_cts_repair.odb,$(GLOBAL_ROUTE_TCL),$(BACKEND_SETTINGS)))
 $(eval $(call stage,5_2_route,$(BUILD)/5_1_grt.odb,flow/scripts/detail_route.tcl,$(BACKEND_SETTINGS)))
-$(eval $(call stage,5_3_fill,$(BUILD)/5_2_route.odb,flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
+
+# a level may mend the last hold misses on the routed layout, in a stage of its own
+ifneq ($(ROUTE_ECO_TCL),)
+$(eval $(call stage,5_2_eco,$(BUILD)/5_2_route.odb,$(ROUTE_ECO_TCL),$(BACKEND_SETTINGS)))
+ROUTED := $(BUILD)/5_2_eco.odb
+else
+ROUTED := $(BUILD)/5_2_route.odb
+endif
+$(eval $(call stage,5_3_fill,$(ROUTED),flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
 $(eval $(call stage,6_final,$(BUILD)/5_3_fill.odb,flow/scripts/final.tcl,$(BACKEND_SETTINGS)))
 
 cts: $(BUILD)/4_1_cts.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
 global-route: $(BUILD)/5_1_grt.odb
-route: $(BUILD)/5_2_route.odb
+route: $(ROUTED)
 fill: $(BUILD)/5_3_fill.odb
 final: $(BUILD)/6_final.odb
 
 # layout runs from the tree on keep to four threads
-$(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb \
+$(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_2_eco.odb \
   $(BUILD)/5_3_fill.odb $(BUILD)/6_final.odb views-final: private NUM_CORES = 4
 
 # GDS, the final DEF streamed with the cells' layouts in the platform's layer map

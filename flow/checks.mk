@@ -147,3 +147,5 @@ own-checks:
 	  if $(MAKE) --no-print-directory LEVEL=$${check%%:*} $${check#*:}; then result=pass; else result=FAIL; status=1; fi; \
 	  results="$$results$$(printf '%-11s %-17s %s' $${check%%:*} $${check#*:} $$result)\n"; \
 	done; printf "\nown checks\n$$results"; exit $$status
+
+-include flow/$(LEVEL)/hold.mk

@@ -7,14 +7,20 @@ export CTS_CLUSTER_DIAMETER = 20
 export CTS_MAX_SKEW = 20
 export CTS_MAX_SLEW = 45
 export CTS_DELAY_BUF = BUFx2_ASAP7_75t_L
-export CTS_DELAY_CHAIN_MAX = 16
+export CTS_DELAY_CHAIN_MAX = 24
 CTS_TCL = flow/dingo_cpr/cts.tcl
 
-# repair behind the tree
+# repair behind the tree and at global routing
+# Hold margins come from the correlation of the stages' estimates with the sign-off extraction on make-signoff-2's
+# routed top, under 20 ps at the fast corner (make hold-correlation, runs/hold-buffers.rst): with the crosstalk terms
+# left out (settings.mk) the placement estimate reads a median 0.2 ps and at most 3.6 ps above sign-off, the global
+# routes a median 0.2 and at most 4.8 ps above; no endpoint is under 20 ps at the slow corner. An endpoint left at
+# either margin then meets hold at sign-off. Ends that meet the margin get no padding: at the default the repair after
+# the tree padded 2,778 endpoints that met hold at its own timing, and the one at global routing 4,745 that all did.
 export SETUP_SLACK_MARGIN = 5
-# no hold margin of its own: the repair's timing already takes what switching neighbours take from early edges,
-# and 1,761 of 3,087 endpoints that missed hold after the tree missed only a 6 ps margin (top-cts-3)
-export HOLD_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 4
+export GRT_HOLD_SLACK_MARGIN = 5
+export HOLD_PADDING = off
 
 # routing
 GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl

@@ -15,7 +15,7 @@ report_worst_slack -min -digits 1
 # long spine nets come out slower on their routed layers than placement foretold, so the top repairs once more
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[run_hook hold_options]
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt

@@ -96,11 +96,15 @@ foreach limit {0 2 4 6 8 10 15 20} {
   lappend lines [format "%8d ps %10d %10d" $limit [dict size $under] $among]
 }
 
-# the stage's own hold repair, for its buffer count
-repair_timing -hold -hold_margin $::env(HOLD_REPAIR_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+# the stage's own hold repair, for its buffer count, at the stage's margin unless another is asked for
+set repair_margin $::env([dict get {4_2_cts_repair HOLD_SLACK_MARGIN 5_1_grt GRT_HOLD_SLACK_MARGIN} $stage])
+if {[info exists ::env(HOLD_REPAIR_MARGIN)] && $::env(HOLD_REPAIR_MARGIN) ne ""} {
+  set repair_margin $::env(HOLD_REPAIR_MARGIN)
+}
+repair_timing -hold -hold_margin $repair_margin -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[run_hook hold_options]
 set inserted [expr {[llength [get_cells -quiet hold*]] - $before}]
 lappend lines [format "hold buffers: %d from the setup repair, %d from the hold repair with a margin of %s ps" \
-  [expr {$before - $before_setup}] $inserted $::env(HOLD_REPAIR_MARGIN)]
+  [expr {$before - $before_setup}] $inserted $repair_margin]
 estimate_parasitics $wires
 foreach corner $::env(CORNERS) {
   lappend lines [format "  worst hold after it, %s: %.1f ps" $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]

@@ -15,6 +15,10 @@ export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(tile_views).l
 export TILE_MASTER = phase_tile
 export SRAM_MASTER = fakeram_256x64
 
+# timing on tables alone, as sign-off reads it: with the crosstalk terms the estimates read hold a median 5.8 ps
+# below the sign-off extraction at the fast corner, and with them left out 0.2 ps above (make hold-correlation)
+export AIM_CROSSTALK = off
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
