@@ -16,6 +16,9 @@ export SCAN_CLOCK_CHAINS = clk:$(SCAN_CHAINS)
 export IMAGE_RESOLUTION = 0.05
 export IMAGE_SUPPLY_WIRES = 1
 export SUPPLY_PORT_LAYERS =
+export SCAN_STITCH_ORDER = location
+export AIM_CROSSTALK = on
+export HOLD_PADDING = on
 MACRO_VIEWS =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk

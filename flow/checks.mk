@@ -149,3 +149,4 @@ own-checks:
 	done; printf "\nown checks\n$$results"; exit $$status
 
 -include flow/$(LEVEL)/hold.mk
+-include flow/$(LEVEL)/scan.mk

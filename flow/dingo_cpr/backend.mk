@@ -27,6 +27,10 @@ GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.2
 export DETAILED_ROUTE_ITERATIONS = 64
 
+# hold misses left by detailed routing are mended on the routed layout's extraction, which reads as sign-off does
+ROUTE_ECO_TCL = flow/dingo_cpr/route_eco.tcl
+export ROUTE_HOLD_SLACK_MARGIN = 1
+
 # fill
 export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 
@@ -71,12 +75,12 @@ HOLD_SOURCE ?= build
 hold_top = $(HOLD_SOURCE)/dingo_cpr
 hold_tile = $(HOLD_SOURCE)/phase_tile
 hold_signoff = $(HOLD_SOURCE)/signoff/dingo_cpr
-HOLD_STAGE_DEFS = $(foreach stage,4_1_cts 4_2_cts_repair 5_1_grt,$(hold_top)/$(stage).def)
+HOLD_STAGE_DEFS = $(foreach stage,4_1_cts 4_2_cts_repair 5_1_grt $(if $(ROUTE_ECO_TCL),5_2_eco),$(hold_top)/$(stage).def)
 HOLD_INPUTS = $(HOLD_STAGE_DEFS) $(hold_top)/4_1_cts.odb $(hold_top)/4_2_cts_repair.odb $(hold_top)/6_final.def \
   $(hold_tile)/phase_tile.lef $(hold_tile)/phase_tile_slow.lib $(hold_tile)/phase_tile_fast.lib \
   $(hold_tile)/reports/6_final.clock.rpt $(hold_signoff)/parasitics/FF.spef $(hold_signoff)/power/instances.tsv \
   $(hold_signoff)/report.json
-HOLD_REPAIR_MARGIN ?= $(HOLD_SLACK_MARGIN)
+HOLD_REPAIR_MARGIN ?=
 hold_tile_insertion = $(shell awk '/^mean arrival of core_clk, fast/ { print $$6 }' $(hold_tile)/reports/6_final.clock.rpt 2>/dev/null)
 hold_views = SLOW_MACRO_LIB_FILES="$(sram_lib) $(hold_tile)/phase_tile_slow.lib" \
   FAST_MACRO_LIB_FILES="$(sram_lib) $(hold_tile)/phase_tile_fast.lib" \

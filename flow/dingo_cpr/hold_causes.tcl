@@ -42,7 +42,8 @@ read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set reports $::env(LAYOUT_REPORTS)
 file mkdir $reports
-set hold_margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
+# sign-off's bar, whatever margin the repairs aim at
+set hold_margin 0.0
 
 # hold buffers of each stage database, by name and master
 proc stage_buffers {def} {

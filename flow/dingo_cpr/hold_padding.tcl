@@ -54,8 +54,14 @@ if {![dict size $signoff]} {
   error "hold padding: no endpoint in $::env(HOLD_PADDED_ENDS)"
 }
 
-# the same endpoints before the repair, at each corner
-set margin [expr {double($::env(HOLD_SLACK_MARGIN))}]
+# the stage's own margin, unless another is asked for
+set repair_margin $::env([dict get {4_2_cts_repair HOLD_SLACK_MARGIN 5_1_grt GRT_HOLD_SLACK_MARGIN} $stage])
+if {[info exists ::env(HOLD_REPAIR_MARGIN)] && $::env(HOLD_REPAIR_MARGIN) ne ""} {
+  set repair_margin $::env(HOLD_REPAIR_MARGIN)
+}
+
+# the same endpoints before the repair, at each corner, against that margin
+set margin [expr {double($repair_margin)}]
 set lines [list "$stage: endpoints that its hold buffers feed: [dict size $signoff]"]
 lappend lines [format "%-8s %6s %6s   %s" corner met missed "slack ps before the repair: least, 10%, median, 90%, most"]
 foreach corner $::env(CORNERS) {
@@ -96,11 +102,7 @@ foreach limit {0 2 4 6 8 10 15 20} {
   lappend lines [format "%8d ps %10d %10d" $limit [dict size $under] $among]
 }
 
-# the stage's own hold repair, for its buffer count, at the stage's margin unless another is asked for
-set repair_margin $::env([dict get {4_2_cts_repair HOLD_SLACK_MARGIN 5_1_grt GRT_HOLD_SLACK_MARGIN} $stage])
-if {[info exists ::env(HOLD_REPAIR_MARGIN)] && $::env(HOLD_REPAIR_MARGIN) ne ""} {
-  set repair_margin $::env(HOLD_REPAIR_MARGIN)
-}
+# the stage's own hold repair, for its buffer count
 repair_timing -hold -hold_margin $repair_margin -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[run_hook hold_options]
 set inserted [expr {[llength [get_cells -quiet hold*]] - $before}]
 lappend lines [format "hold buffers: %d from the setup repair, %d from the hold repair with a margin of %s ps" \

@@ -7,7 +7,6 @@ set stage [file tail $::env(LAYOUT_OUTPUT)]
 # hold that detailed routing moved below the margin is mended on the extraction, and the touched nets routed again
 time_with_tree
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -min -digits 1
 run_hook routed_repair
 
 check_antennas -report_file $reports/$stage.antenna.rpt

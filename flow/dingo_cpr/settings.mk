@@ -60,6 +60,8 @@ export IMAGE_SUPPLY_WIRES = 0
 # scan: chain 0 on axi_clk, the other fifteen on clk
 export SCAN_CHAINS = 16
 export SCAN_CLOCK_CHAINS = axi_clk:1 clk:15
+# stitched by clock gate, then by place within a gate, so that a link's two registers share most of their clock path
+export SCAN_STITCH_ORDER = gate
 
 # equivalence
 export EQUIVALENCE_CLOCKS = clk axi_clk

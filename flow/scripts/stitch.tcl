@@ -107,14 +107,16 @@ proc is_scan_flop {inst} {
 
 set block [ord::get_db_block]
 
-# scan flops by the clock port that reaches them, through buffers and clock gates
+# scan flops by the clock port that reaches them, through buffers and clock gates, and by the nearest gate
 array set domain {}
+array set gate {}
 foreach rule $::env(SCAN_CLOCK_CHAINS) {
   lassign [split $rule :] clock count
-  set nets [list [[$block findBTerm $clock] getNet]]
+  set nets [list [list [[$block findBTerm $clock] getNet] "ungated $clock"]]
   set seen {}
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net group
     if {$net eq "NULL" || [$net getName] in $seen} continue
     lappend seen [$net getName]
     foreach iterm [$net getITerms] {
@@ -123,9 +125,14 @@ foreach rule $::env(SCAN_CLOCK_CHAINS) {
       if {[is_scan_flop $inst]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           set domain([$inst getName]) $clock
+          set gate([$inst getName]) $group
         }
       } elseif {![[$inst getMaster] isBlock]} {
-        lappend nets [pass_through $inst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          lappend nets [list [pass_through $inst] [$inst getName]]
+        } else {
+          lappend nets [list [pass_through $inst] $group]
+        }
       }
     }
   }
@@ -171,7 +178,24 @@ if {[llength $::env(ASYNC_INPUTS)] && ![array size follower]} {
 }
 set followers [lmap name [array names follower] { set follower($name) }]
 
-# chains by clock and location: flops split by x into equal columns, each walked up in bands of alternating direction
+# flops walked up in bands of alternating direction
+proc band_walk {flops band} {
+  set keyed [lmap flop $flops {
+    lassign $flop inst x y
+    set row [expr {$y / $band}]
+    list $row [expr {$row % 2 ? -$x : $x}] $inst
+  }]
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
+}
+
+# chains by clock and location: flops split by x into equal columns, each walked in bands
+# by gate, the flops behind each gate (and the ungated ones of a clock as one more group) are walked the same way in
+# columns of a chain's length, the groups in order of mean x, and the list is cut into chains of equal length, so that
+# most links join two flops behind one gate, whose clock paths differ little and need fewer hold buffers
+set stitch_order [expr {[info exists ::env(SCAN_STITCH_ORDER)] ? $::env(SCAN_STITCH_ORDER) : "location"}]
+if {$stitch_order ni {location gate}} {
+  error "scan stitch: order $stitch_order is neither location nor gate"
+}
 set chain 0
 set band [ord::microns_to_dbu 5.4]
 foreach rule $::env(SCAN_CLOCK_CHAINS) {
@@ -191,16 +215,41 @@ foreach rule $::env(SCAN_CLOCK_CHAINS) {
   set flops [lsort -integer -index 1 $flops]
   set length [expr {int(ceil([llength $flops] / double($count)))}]
 
+  if {$stitch_order eq "gate"} {
+    set groups [dict create]
+    foreach flop $flops {
+      dict lappend groups $gate([[lindex $flop 0] getName]) $flop
+    }
+    set ranked {}
+    dict for {group members} $groups {
+      set sum 0
+      foreach flop $members {
+        incr sum [lindex $flop 1]
+      }
+      lappend ranked [list [expr {$sum / [llength $members]}] $group]
+    }
+    set walk {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+      set members [dict get $groups [lindex $entry 1]]
+      set columns [expr {int(ceil([llength $members] / double($length)))}]
+      set size [expr {int(ceil([llength $members] / double($columns)))}]
+      for {set column 0} {$column < $columns} {incr column} {
+        lappend walk {*}[band_walk [lrange $members [expr {$column * $size}] [expr {($column + 1) * $size - 1}]] $band]
+      }
+    }
+    puts "scan stitch: [dict size $groups] clock gate groups on $clock"
+  }
+
   for {set column 0} {$column < $count} {incr column; incr chain} {
-    set members [lrange $flops [expr {$column * $length}] [expr {($column + 1) * $length - 1}]]
-    set keyed [lmap flop $members {
-      lassign $flop inst x y
-      set row [expr {$y / $band}]
-      list $row [expr {$row % 2 ? -$x : $x}] $inst
-    }]
+    set first [expr {$column * $length}]
+    set last [expr {($column + 1) * $length - 1}]
+    if {$stitch_order eq "gate"} {
+      set walked [lrange $walk $first $last]
+    } else {
+      set walked [band_walk [lrange $flops $first $last] $band]
+    }
     set order {}
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      set inst [lindex $entry 2]
+    foreach inst $walked {
       lappend order $inst
       if {[info exists follower([$inst getName])]} {
         lappend order $follower([$inst getName])
