@@ -27,9 +27,10 @@ GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.2
 export DETAILED_ROUTE_ITERATIONS = 64
 
-# hold misses left by detailed routing are mended on the routed layout's extraction, which reads as sign-off does
+# hold misses left by detailed routing are mended on the routed layout's extraction, which reads hold a median 0.2 ps
+# and at most 1.7 ps above sign-off's under 20 ps at the fast corner (make hold-correlation on make-signoff-2)
 ROUTE_ECO_TCL = flow/dingo_cpr/route_eco.tcl
-export ROUTE_HOLD_SLACK_MARGIN = 1
+export ROUTE_HOLD_SLACK_MARGIN = 2
 
 # fill
 export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

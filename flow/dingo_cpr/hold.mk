@@ -1,6 +1,6 @@
 # endpoint hold slack of the repair stages' estimates against sign-off's, at the slow and fast corners: a stage database
-# is timed on its placement or global-route estimates, the routed layout on the sign-off extraction (HOLD_SOURCE holds
-# dingo_cpr, phase_tile and signoff/dingo_cpr)
+# is timed on its placement or global-route estimates, the routed layout on the flow's own extraction and on the
+# sign-off extraction (HOLD_SOURCE holds dingo_cpr, phase_tile and signoff/dingo_cpr)
 CORRELATION_STAGE ?= 5_1_grt
 CORRELATION_LIMIT = 40
 correlation_dir = $(BUILD)/correlation
@@ -10,15 +10,16 @@ correlation_views = $(hold_views)
 hold-correlation: private NUM_CORES = 4
 hold-correlation:
 	@mkdir -p $(correlation_dir) $(LOGS)
-	@for input in $(hold_top)/$(CORRELATION_STAGE).odb $(hold_top)/6_final.def $(hold_signoff)/parasitics/FF.spef; do \
+	@for input in $(hold_top)/$(CORRELATION_STAGE).odb $(hold_top)/6_final.odb $(hold_top)/6_final.def $(hold_signoff)/parasitics/FF.spef; do \
 	  test -f $$input || { echo "hold-correlation: $$input is missing" >&2; exit 1; }; done
 	CORNERS="slow fast" $(correlation_views) HOLD_CORRELATION_SOURCE=signoff HOLD_DEF=$(hold_top)/6_final.def \
 	  HOLD_SPEF=$(hold_signoff)/parasitics/FF.spef HOLD_CORRELATION_LIMIT=$(CORRELATION_LIMIT) \
 	  HOLD_CORRELATION_SLACKS=$(correlation_dir)/signoff.slacks LAYOUT_OUTPUT=$(correlation_dir)/signoff \
 	  $(call layout,flow/dingo_cpr/hold_correlation.tcl,$(LOGS)/correlation.signoff.log) > /dev/null \
 	  || { tail -n 20 $(LOGS)/correlation.signoff.log; exit 1; }
-	for wires in placement global_routing; do \
-	  $(correlation_views) HOLD_CORRELATION_SOURCE=$$wires LAYOUT_INPUT=$(hold_top)/$(CORRELATION_STAGE).odb \
+	for wires in placement global_routing routed; do \
+	  stage=$(CORRELATION_STAGE); test $$wires != routed || stage=6_final; \
+	  $(correlation_views) HOLD_CORRELATION_SOURCE=$$wires LAYOUT_INPUT=$(hold_top)/$$stage.odb \
 	    HOLD_CORRELATION_LIMIT=$(CORRELATION_LIMIT) HOLD_CORRELATION_SLACKS=$(correlation_dir)/$$wires.slacks \
 	    LAYOUT_OUTPUT=$(correlation_dir)/$$wires \
 	    $(call layout,flow/dingo_cpr/hold_correlation.tcl,$(LOGS)/correlation.$$wires.log) > /dev/null \
@@ -26,6 +27,7 @@ hold-correlation:
 	done
 	python3 flow/dingo_cpr/hold_correlation.py --limit $(CORRELATION_LIMIT) --signoff $(correlation_dir)/signoff.slacks \
 	  --stage placement=$(correlation_dir)/placement.slacks --stage global_routing=$(correlation_dir)/global_routing.slacks \
+	  --stage routed=$(correlation_dir)/routed.slacks \
 	  > $(correlation_dir)/correlation.rpt; status=$$?; cat $(correlation_dir)/correlation.rpt; exit $$status
 
 # each repair stage run again from its input database up to and through its hold repair, under the present settings,

@@ -43,6 +43,12 @@ if {$source eq "signoff"} {
       global_route
       estimate_parasitics -global_routing
     }
+    routed {
+      extract_parasitics -ext_model_file $::env(RCX_RULES)
+      write_spef $output.spef
+      read_spef $output.spef
+      file delete $output.spef
+    }
     default { error "hold correlation: unknown source $source" }
   }
 }

@@ -11,8 +11,9 @@ add_pdn_stripe -grid spine -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid spine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid spine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid spine -layer M7 -width 0.544 -spacing 0.256 -pitch 21.6 -offset 4.0
+# at a 5.4 pitch the top M8 stripe lengthens the spine's M7 straps into signal tracks, so the spine keeps 10.8
 add_pdn_stripe -grid spine -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid spine -layer M9 -width 3.2 -spacing 2.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid spine -layer M9 -width 3.6 -spacing 1.6 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid spine -layers {M1 M2}
 add_pdn_connect -grid spine -layers {M2 M5}
 add_pdn_connect -grid spine -layers {M5 M6}
@@ -23,9 +24,10 @@ add_pdn_connect -grid spine -layers {M7 M8}
 add_pdn_connect -grid spine -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: M7 and M8 over each, down to its M6 pins
+# the top routes on M7 over the tiles (their LEF leaves it open), so only M8 is denser there
 define_pdn_grid -macro -name tiles -cells $::env(TILE_MASTER)
 add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid tiles -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
