@@ -49,3 +49,14 @@ hold-replay:
 	    || { tail -n 20 $(LOGS)/hold_padding.$$stage.log; exit 1; }; \
 	  cat $(LAYOUT_REPORTS)/hold_padding.$$stage.rpt; \
 	done
+
+# setup and hold of the paths between axi_clk and core_clk, on a routed build and its sign-off extraction
+.PHONY: clock-pairs
+clock-pairs: private NUM_CORES = 4
+clock-pairs:
+	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
+	$(hold_views) HOLD_DEF=$(hold_top)/6_final.def HOLD_SPEF=$(hold_signoff)/parasitics/FF.spef \
+	  CLOCK_PAIRS_REPORT=$(LAYOUT_REPORTS)/clock_pairs.rpt \
+	  $(call layout,flow/dingo_cpr/clock_pairs.tcl,$(LOGS)/clock_pairs.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/clock_pairs.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/clock_pairs.rpt
