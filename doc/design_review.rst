@@ -4,8 +4,10 @@ dingo-cpr design review
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and who were given only the requirements and the plan. Each
 finding below has a failing case that can be shown. R1 to R14 came from that
-review, R15 to R17 from a second reading of the plan. The fixes are in the
-dingo-cpr specification and the interface document.
+review, R15 to R17 from a second reading of the plan, and R18 to R22 from
+the review of the plan for recovering the top's hold buffers (release 1.2).
+The fixes are in the dingo-cpr specification, the interface document and,
+for R18 to R22, the top's flow.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
@@ -15,6 +17,8 @@ the sweep were run on commit b5927e9. Layout runs carry the names of the run
 records: tile-signoff-2 is the resized tile, top-route-2 the routed top
 built around it, and make-signoff-1 the whole sign-off of both levels from a
 clean checkout, which also ran the own checks on the routed netlists.
+top-route-5 is the top of release 1.2, signed off from a clean checkout as
+make-signoff-3.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +66,14 @@ clean checkout, which also ran the own checks on the routed netlists.
        of the 23.1 ps derate is credited. Without their buffers 42 of the
        287 paths miss hold at sign-off, the worst by 6.1 ps, and the other
        464 buffers pad paths that meet hold without them. Tuning the chain
-       on the fast corner's arrivals would take up the 13.7 ps (not tried).
+       on the fast corner's arrivals would take up the 13.7 ps. Release 1.2
+       does so: the chain (14 buffers in top-route-5) grows until, on the
+       fast corner's early arrivals, the ``axi_clk`` registers launch no
+       earlier than the core registers they feed (4.9 ps after them).
+       make-signoff-3 has no hold buffer on the register-file paths, and
+       the paths from ``axi_clk`` to ``core_clk`` meet hold by +2.3 ps at
+       FF and setup by +186.8 ps at SS, those back by +34.0 and +317.7 ps
+       (``make clock-pairs``).
    * - R3
      - A tile core sized from the synthesized area at 58% ends at 67 to 77%
        after the scan swap and repair.
@@ -263,4 +274,83 @@ clean checkout, which also ran the own checks on the routed netlists.
        preambles, checks that each rounds up, and stops if any symbol of the
        model's output differs from the transmitted one.
 
-Seventeen rows are closed.
+   * - R18
+     - The global-routing margin is safe only while the after-tree padding
+       stays: once the padding after the tree is gone, endpoints sit near
+       0 at sign-off, and an estimate calibrated to the median leaves the
+       optimistic tail to fail hold at FF.
+     - high
+     - Each repair's margin is set from the measured correlation of its
+       estimate with the sign-off extraction, to cover the most optimistic
+       endpoint: the crosstalk terms, which sign-off does not count, are
+       left out of the top's timing (the medians go from 5.8 ps below
+       sign-off to 0.2 ps above), the margins are 4 ps after the tree,
+       5 ps at global routing and 2 ps in a new ECO stage on the routed
+       layout, and no repair pads ends that meet its margin.
+     - The correlation table (``make hold-correlation``) and hold at
+       sign-off at FF and SS. Closed in part. The margins cover the most
+       optimistic endpoint on make-signoff-2's netlist (3.6, 4.8 and
+       1.7 ps) and make-signoff-3 meets hold at sign-off at every corner
+       (+2.3 ps FF, +18.7 ps SS). Measured again on make-signoff-3's own
+       layout the tails are wider (7.8, 6.5 and 3.8 ps), at endpoints with
+       8 to 19 ps of slack, so the margins do not cover every endpoint of
+       that layout; wider margins were not tried.
+   * - R19
+     - Changes in shared scripts move the tile: stitching by gate, the
+       tree repair and the estimate settings are shared by both levels,
+       and the tile that ships would no longer be the one signed off.
+     - high
+     - Each change sits behind a setting that only the top sets
+       (``SCAN_STITCH_ORDER``, ``AIM_CROSSTALK``, ``HOLD_PADDING``, the
+       margins at global routing and in the ECO stage), and the Makefile
+       sets those settings for every level before the level's own, so that
+       the top's exported values do not reach the tile's make when the top
+       brings the tile's views up to date.
+     - The tile compared with ``cmp``. Closed. The tile rebuilt after each
+       shared change equals make-signoff-2's in all 21 DEF, netlist, LEF,
+       Liberty and SPEF files, with the same GDS digest, in the working
+       build and in the clean clone of make-signoff-3. The first top run
+       (top-route-3) showed the leak: its exported crosstalk setting
+       reached the tile's view generation and changed the tile's timing
+       views, and in a rebuild with stale stamps the tile's layout too;
+       the Makefile fix came in the next commit.
+   * - R20
+     - The expected buffer count was above what the analysis supports
+       (about 3,100 needed in the present tree, 6,108 from the one
+       measured fix).
+     - medium
+     - A count is expected for each group from its cause and measured at
+       global routing, by ``make hold-buffers HOLD_STAGE=5_1_grt``, the
+       repairs' counts and ``make scan-links``.
+     - The table of expected against measured counts in the hold-buffers
+       record. Closed: the table in the hold-buffers record
+       (Release 1.2, Expected against measured): 590 hold buffers against
+       the 6,108 expected from the global-routing margin alone; 35 scan
+       links padded for 782 leaf crossings; none on the register file
+       against the 42 paths that missed; the ports' 516 buffers on 153
+       short paths kept.
+   * - R21
+     - ``hold-causes`` cannot judge a run at global routing, and its replay
+       copies the stage commands, so a new step breaks its match with the
+       build.
+     - medium
+     - Runs are judged at global routing by ``hold-buffers``, ``scan-links``
+       and the repairs' counts; ``hold-causes`` runs on the kept layout
+       after sign-off; the replay takes each stage's own margin and the
+       padding setting (``hold_options``), as the stage scripts do.
+     - The replayed counts against the build's. Closed: on make-signoff-3 the replay adds 2 + 577
+       buffers after the tree and 11 at global routing, as the build did,
+       with the same worst hold. The ECO stage added no hold buffer and is
+       not replayed.
+   * - R22
+     - Moving the equalizer's capture registers earlier moves their
+       padding onto the SRAMs' write data, whose pins need 50 ps of hold.
+     - medium
+     - A move counts only where the port and SRAM groups fall together. No
+       move was made: the ports keep their padding.
+     - The port and SRAM groups counted together. Closed: no move was made, and make-signoff-3
+       counts 516 buffers on the port paths and 38 on the SRAM paths (903
+       and 229 in make-signoff-2); 9 of the 29 padded SRAM paths miss hold
+       without their buffers.
+
+Twenty-one rows are closed, and R18 is closed in part.

@@ -1,18 +1,18 @@
 name,figure,value
 dingo_cpr,bench_symbols_per_cycle,8
-dingo_cpr,cell_area_um2,8860.92
+dingo_cpr,cell_area_um2,7310.54
 dingo_cpr,core_area_um2,35091.1
 dingo_cpr,die_area_um2,102807
 dingo_cpr,excepted_endpoints,8
 dingo_cpr,exceptions,4
-dingo_cpr,hold_slack_ns,0.007546
+dingo_cpr,hold_slack_ns,0.002311
 dingo_cpr,max_delays_ns,0.888889
 dingo_cpr,period_ns,0.888889
-dingo_cpr,power_mw,257.817
-dingo_cpr,setup_slack_ns,0.099414
+dingo_cpr,power_mw,249.814
+dingo_cpr,setup_slack_ns,0.048939
 dingo_cpr,synth_cells,32430
 dingo_cpr,timed_endpoints,41240
-dingo_cpr,wire_length_um,763639
+dingo_cpr,wire_length_um,738977
 phase_tile,cell_area_um2,1989.4
 phase_tile,core_area_um2,3433.42
 phase_tile,die_area_um2,3696.79

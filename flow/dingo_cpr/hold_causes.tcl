@@ -372,7 +372,9 @@ foreach stage [lrange $stages 1 end] {
   close $file
   lappend padded_lines [format "  %-16s %5d endpoints, %5d meet hold without the buffers of this stage and later ones;" \
     $stage [dict size $ends] $met]
-  lappend padded_lines "                   their slack then, ps: least, 10%, median, 90%, most [join [quantiles $slacks] {, }]"
+  if {[llength $slacks]} {
+    lappend padded_lines "                   their slack then, ps: least, 10%, median, 90%, most [join [quantiles $slacks] {, }]"
+  }
 }
 
 unset_timing_derate
