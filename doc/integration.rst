@@ -14,7 +14,10 @@ Figures below name the run that made them, by the name of its run record.
 make-signoff-1 is the whole sign-off of both levels from a clean checkout,
 on the tile of tile-signoff-2 and the top of top-route-2. make-signoff-2
 repeats it from a clean checkout of commit d7be37b with the tile's own bench
-and the top's latest cases, and gives the same layouts and figures.
+and the top's latest cases, and gives the same layouts and figures. Release
+1.2 is declared on make-signoff-3, the same sign-off from a clean checkout
+of commit 2e4b2c3, which builds the top of top-route-5 around the unchanged
+tile.
 
 Outline and pins
 ----------------
@@ -33,20 +36,20 @@ high.
      - tile-signoff-2
    * - tile pitch, channel between tiles
      - 82.512 um, 8.100 um
-     - top-route-2
+     - top-route-5
    * - spine height (y = 49.680 to 108.000 um)
      - 58.320 um
-     - top-route-2
+     - top-route-5
    * - die, width by height
      - 651.996 by 157.680 um (4.13 to 1), 102,807 um2
-     - top-route-2
+     - top-route-5
    * - core (the spine's rows), width by height
      - 649.836 by 54.000 um
-     - top-route-2
+     - top-route-5
 
 Tiles 0 to 7 stand in the north row (R0, pins facing the spine) and tiles 8
 to 15 in the south row (MX), tile k above tile k + 8. The SRAMs stand in a
-row at y = 57.840 um, from x = 25.056 to 151.936 um (top-route-2).
+row at y = 57.840 um, from x = 25.056 to 151.936 um (top-route-5).
 
 Every signal pin lies on the die boundary. No pin is on the south edge.
 
@@ -83,15 +86,23 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - north
      - M7
      - x = 78.480 to 577.040
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 33
+   * - ``scan_en``, ``scan_in``
+     - 17
      - north
      - M7
-     - x = 37.072 to 599.632, ``scan_en`` at 239.760
+     - x = 74.512 to 247.440, ``scan_en`` at 239.760, ``scan_in[0]`` at
+       165.136
+   * - ``scan_out``
+     - 16
+     - north
+     - M7
+     - x = 48.016 to 648.976
 
-The places are those of the routed top (DEF of top-route-2), after the scan
-stitch moved ``scan_in[0]`` and the ``scan_out`` pins to their chains. The
-hand-off abstract is written from the same database. Side pins lie within
+The places are those of the routed top (DEF of top-route-5). The scan
+stitch places ``scan_in[0]`` and the ``scan_out`` pins at the ends of their
+chains, so these pins move whenever the chains are stitched again. Against
+top-route-2 every ``scan_out`` pin moved, and ``scan_in[0]`` kept its place.
+The hand-off abstract is written from the same database. Side pins lie within
 the stretch of their edge that faces the spine. M7 carries the north pins
 because it is the only vertical layer free over the tiles, whose abstract
 blocks M1 to M6.
@@ -107,12 +118,13 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the
-M9 straps of the mesh, which run north to south over the whole die. A 3.2 um
-``VDD`` and a 3.2 um ``VSS`` strap lie 2.0 um apart, and the pair repeats
-every 10.8 um. Below them lie M8 straps 1.6 um wide every 10.8 um, running
-east to west. The mesh drops to the spine's M7, M6 and M5 straps and M1 and
-M2 rails, to a grid of M7 and M8 over each tile that lands on the tile's M6
-pins, and through M5 straps to the SRAMs' M4 pins.
+M9 straps of the mesh, which run north to south over the whole die. A 3.6 um
+``VDD`` and a 3.6 um ``VSS`` strap lie 1.6 um apart, and the pair repeats
+every 10.8 um. Below them lie M8 straps 1.6 um wide, running east to west,
+with a pair every 5.4 um over the tiles and every 10.8 um over the spine.
+The mesh drops to the spine's M7, M6 and M5 straps and M1 and M2 rails, to
+a grid of M7 and M8 over each tile that lands on the tile's M6 pins, and
+through M5 straps to the SRAMs' M4 pins.
 
 The static drop is limited to 3% per rail inside the block, from its supply
 points to every cell. It is shared as 2.2% from the supply points to the
@@ -139,36 +151,40 @@ the block at least as densely.
      - release-1.1
    * - bumps to the tiles' pins
      - 2.2%
-     - 2.12% (14.8 mV) on ``VDD``, 2.17% (15.2 mV) on ``VSS``
-     - release-1.1
+     - 1.69% (11.8 mV) on ``VDD``, 1.78% (12.4 mV) on ``VSS``
+     - make-signoff-3
    * - power on the workload
      -
-     - 12.11 mW for each tile, 257.8 mW for the block with its tiles
-     - release-1.1
+     - 12.11 mW for each tile, 249.8 mW for the block with its tiles
+     - release-1.1, make-signoff-3
 
 Power is taken at the typical corner on each level's workload run, with
 the activity of a run without cell delays, so glitch power is left out. The
 tile's run (``test=workload`` of its own bench) sends a word in every
 cycle, 16-QAM bursts with their QPSK preambles, and each copy at the top
-counts with it. The block's 257.8 mW includes the tiles' 193.8 mW and the
+counts with it. The block's 249.8 mW includes the tiles' 193.8 mW and the
 SRAMs. With the top's bench in place of the tile's own, release-1.0 read
-10.65 mW a tile and 234.5 mW in all. The top's drop
-is that of the whole sign-off run, fed at the bump array. Runs of the power
-and IR checks alone on the same layout read 1.49% on ``VDD`` and 1.35%
-on ``VSS`` (top-route-2). With the earlier mesh, 1.6 um straps every
-21.6 um on which not every pad met a strap of its rail, the drop on ``VDD``
-was 3.93% (top-signoff-1).
+10.65 mW a tile and 234.5 mW in all. The top's drop is that of the whole
+sign-off run, fed at the bump array, and its worst points are the centres
+of ``g_tile[1]`` on ``VDD`` and ``g_tile[8]`` on ``VSS``.
 
-With the tiles at the 12.11 mW of their own workload the top's drop is
-2.12% on ``VDD`` and 2.17% on ``VSS`` (release-1.1), 0.03% under the limit.
-make-signoff-1 read 1.89% and 1.93% with the tiles at 10.65 mW.
+On the grid of release 1.1, with M8 every 10.8 um over the tiles and M9
+straps 3.2 um wide, the drop was 2.12% on ``VDD`` and 2.17% on ``VSS``,
+0.03% under the limit (make-signoff-2). About two thirds of it accrued
+sideways on the mesh, between the worst tile centres and a bump some 30 um
+to the east, and M8 is the only east-west layer of the mesh, so M8 over the
+tiles now has twice as many straps. The spine keeps M8 every 10.8 um,
+because at 5.4 um the grid generator lengthened 55 of the spine's M7 straps
+into signal tracks. With the earlier mesh, 1.6 um M9 straps every 21.6 um
+on which not every pad met a strap of its rail, the drop on ``VDD`` was
+3.93% (top-signoff-1).
 
 The drop in the chip's own grid and bumps is not part of the figures. The
-worst drops of the two levels add up to 2.52% on ``VDD`` (2.12% and
-0.40%) and 2.62% on ``VSS`` (2.17% and 0.45%), so a chip that holds the
-whole path from its supply to the cells to 3% may use 0.48% (3.4 mV) on
-``VDD`` and 0.38% (2.7 mV) on ``VSS`` up to the M9 straps
-(release-1.1).
+worst drops of the two levels add up to 2.09% on ``VDD`` (1.69% and 0.40%)
+and 2.23% on ``VSS`` (1.78% and 0.45%), so a chip that holds the whole path
+from its supply to the cells to 3% may use 0.91% (6.4 mV) on ``VDD`` and
+0.77% (5.4 mV) on ``VSS`` up to the M9 straps (make-signoff-3 and
+release-1.1).
 
 Clocks
 ------
@@ -197,10 +213,21 @@ at a rising edge of ``clk``. Paths between them are timed as synchronous,
 with no exception, and the constraints take the two pins to rise together
 with a 50% duty cycle. Any offset between the two pins that the chip adds
 comes off the slack of the paths between the register file and the core.
+The tightest of these is a hold path at the fast corner from the register
+file into the parameter latch (``u_parameter_latch.burst_pattern[238]``),
+with +2.3 ps of slack on top of the 8 ps hold uncertainty
+(make-signoff-3). A ``clk`` that reaches the block later than ``axi_clk``
+takes its lag from that margin.
+
 Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
-14 buffers, which brings its registers a mean 6.0 ps after the core
-registers that exchange data with them (top-route-2). The chip should
-therefore deliver the two pins balanced to each other.
+``BUFx2`` cells, added until the ``axi_clk`` registers, on the early
+arrivals of the fast corner, launch no earlier than the core registers
+that they feed, where hold is tightest. The chain has 14 buffers, which
+bring the ``axi_clk`` registers a mean 4.9 ps after those core registers
+at the fast corner, and 33.3 ps after the core registers that exchange
+data with them on the late arrivals of the slow corner, where setup has
+room (top-route-5, after the tree). The chip should therefore deliver the
+two pins balanced to each other.
 
 The clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates
 on cells and nets at every corner.
@@ -213,17 +240,17 @@ on cells and nets at every corner.
      - insertion delay, ``axi_clk`` to the registers
      - run
    * - slow (SS, 0.63 V, 100 C)
-     - 400.7 ps
-     - 406.1 ps
-     - top-route-2
+     - 380.0 ps
+     - 408.5 ps
+     - top-route-5
    * - typical
-     - 296.5 ps
-     - 294.3 ps
-     - top-route-2
+     - 282.5 ps
+     - 295.8 ps
+     - top-route-5
    * - fast
-     - 237.6 ps
-     - 228.7 ps
-     - top-route-2
+     - 227.8 ps
+     - 230.0 ps
+     - top-route-5
 
 The insertion delay is the mean arrival at the registers of the block,
 midway between early and late. The port budgets below count from that
@@ -233,12 +260,13 @@ way the top reaches its tiles' clock pins. The delay is long for a block of
 this size because the tiles' registers set it. Their clock pins lie up to
 300 um from the root, and inside each tile the clock takes another 163.7 ps
 at the slow corner (tile-signoff-2), so the tree holds the top's registers
-back to meet them. The ``clk`` tree has 980 buffers in 15 levels, and the
-largest clock slew at a register is 40.2 ps over the three corners
-(top-route-2).
+back to meet them. The ``clk`` tree has 896 buffers in 12 levels and the
+``axi_clk`` tree 36 buffers in 5 levels besides its delay chain, and the
+largest clock slew at a register is 36.7 ps over the three corners
+(top-route-5).
 
 The clock pins are ``clk`` at x = 325.968 um and ``axi_clk`` at x = 158.224
-um, both on the north edge on M7 (top-route-2).
+um, both on the north edge on M7 (top-route-5).
 
 Resets
 ------
@@ -335,12 +363,23 @@ clock edge reaches the registers of the block.
 
 The AXI ready outputs depend on registers alone, since these budgets leave
 no time for a path from a valid to a ready. The routed top meets the budgets
-with +25.8 ps of setup at the slow corner and +3.3 ps of hold at the fast
-corner, from the flow's own extraction (top-route-2). Sign-off times the same
-layout by the tile's timing views at +99.4 ps of setup at the slow corner
-and +7.5 ps of hold at the fast corner, and flat timing of both levels, with
-every tile's parasitics read by path, at +21.8 ps and +7.3 ps
-(make-signoff-1). The worst flat paths lie inside the tiles.
+with +3.1 ps of setup at the slow corner and +2.7 ps of hold at the fast
+corner, from the flow's own extraction (top-route-5). Sign-off times the same
+layout by the tile's timing views at +48.9 ps of setup at the slow corner
+and +2.3 ps of hold at the fast corner, and flat timing of both levels,
+with every tile's parasitics read by path, at +21.8 ps and +3.6 ps
+(make-signoff-3). The worst flat setup paths lie inside the tiles, and the
+worst flat hold paths run from the AXI write data inputs into the register
+file.
+
+The top's hold repair times paths without the crosstalk terms, which
+sign-off does not count. It aims at 4 ps of hold after the clock tree and
+5 ps at global routing and pads no endpoint that already meets its margin,
+and an ECO stage on the routed layout mends what falls below 2 ps on the
+flow's own extraction. Each margin covers the most optimistic endpoint of
+its estimate against the sign-off extraction (top-route-3), so hold at the
+fast corner ends close to its limit. The top has 590 hold buffers, against
+10,853 in top-route-2 (top-route-5).
 
 Scan
 ----
@@ -355,28 +394,43 @@ from ``scan_in`` to ``scan_out``. The block has sixteen chains.
    * - chain
      - clock
      - content
+     - top registers
      - flops
    * - 0
      - ``axi_clk``
      - the register file, with the ``axi_rst_n`` synchronizer
      - 364
+     - 364
    * - 1 to 4
      - ``clk``
-     - five tile chains each, then core flops
+     - five tile chains each, then core registers
+     - 535
      - 2,459, 2,459, 2,459, 2,458
    * - 5 to 15
      - ``clk``
-     - four tile chains each, then core flops
-     - 2,066 to 2,075
+     - four tile chains each, then core registers
+     - 535, with 536 on chain 10 and 527 on chain 15
+     - 2,074, with 2,075 on chain 10 and 2,066 on chain 15
 
 The 64 tile chains (four a tile) are threaded in order of tile index, tile
-chain c of tile t on top chain 1 + ((4t + c) mod 15). The synchronizers are
-stitched from their first stage into their second. The lengths are those of
-the stitch of top-route-2 with the tile chains of tile-signoff-2 (385, 385,
-385 and 384 flops), 33,006 flops in all. The scan shift check shifts through
-every chain of the routed netlist and passes, with all 33,006 flops on
-working chains (make-signoff-1). Chains 1, 2, 3 and 10 have odd lengths and
-invert, as the check expects.
+chain c of tile t on top chain 1 + ((4t + c) mod 15), and come first on
+their top chain, as the RTL threads them. The top's own registers follow
+them. These are stitched by clock gate: the flops behind each gate, and the
+ungated flops of a clock as one more group, are walked in bands by place,
+the groups are taken in order of mean x, and the list is cut into the
+chains. After the clock tree each chain is reordered so that neighbouring
+registers share a leaf of the tree, with its members, its first and last
+units and the synchronizer pairs kept. A synchronizer is stitched from its
+first stage into its second. Of the 8,382 scan links into the top's
+registers, 7,600 stay within one leaf, 438 cross leaves behind one gate,
+343 cross gates, none crosses between the clocks, and one comes from
+``scan_in[0]`` (top-route-5). The tile's chains are stitched by place alone.
+
+The lengths are those of the stitch of top-route-5 with the tile chains of
+tile-signoff-2 (385, 385, 385 and 384 flops), 33,006 flops in all. The scan
+shift check shifts through every chain of the routed netlist and passes,
+with all 33,006 flops on working chains (make-signoff-3). Chains 1, 2, 3
+and 10 have odd lengths and invert, as the check expects.
 
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``axi_clk`` carry the
 100 MHz tester clock. The resets are not used in shift mode, since the first
@@ -404,9 +458,9 @@ Hand-off views
 ``make LEVEL=dingo_cpr handoff`` collects the views for integration from the
 final database into build/dingo_cpr/handoff, and ``LEVEL=phase_tile`` does
 the same for the tile in build/phase_tile/handoff. The whole sign-off
-(``make signoff``) builds them as its last step, and make-signoff-1 wrote
-those of top-route-2 and of the tile. The views are built products and are
-not kept in the repository. The block's GDS is 151 MB.
+(``make signoff``) builds them as its last step, and make-signoff-3 wrote
+those of top-route-5 and of the tile. The views are built products and are
+not kept in the repository. The block's GDS is 150 MB.
 
 .. list-table::
    :header-rows: 1
@@ -460,65 +514,66 @@ Sign-off state
    * - tile sign-off
      - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS
        at the release bars on the tile's own bench
-     - make-signoff-2 (tile-signoff-2, make-signoff-1 and release-1.1
-       before it)
+     - make-signoff-3 (tile-signoff-2, make-signoff-1, make-signoff-2 and
+       release-1.1 before it)
      - signed off
    * - top setup at SS and hold at FF, flow's own extraction
-     - +25.8 ps and +3.3 ps, 0 router violations
-     - top-route-2
+     - +3.1 ps and +2.7 ps, 0 router violations
+     - top-route-5
      - met
    * - top setup at SS and hold at FF, sign-off by the tile's views
-     - +99.4 ps and +7.5 ps in ``func``, +728.9 ps and +7.5 ps in ``shift``
-     - make-signoff-1
+     - +48.9 ps and +2.3 ps in ``func``, +770.5 ps and +2.3 ps in ``shift``
+     - make-signoff-3
      - met
    * - flat timing of the top with the tiles, SS and FF, both modes
-     - +21.8 ps of setup at SS, +7.3 ps of hold at FF
-     - make-signoff-1
+     - +21.8 ps of setup at SS, +3.6 ps of hold at FF
+     - make-signoff-3
      - met
    * - clock skew across the tile boundary (target 40 ps, limit 100 ps)
-     - 14.2, 16.1 and 18.9 ps at SS, TT and FF, and 17.3, 17.5 and
-       20.9 ps over every ``core_clk`` sink of both levels
-     - make-signoff-1
+     - 14.2, 18.0 and 22.1 ps at SS, TT and FF, and 17.8, 21.1 and
+       26.0 ps over every ``core_clk`` sink of both levels
+     - make-signoff-3
      - met
    * - static IR drop of the top with the bump array (limit 2.2%)
-     - 2.12% on ``VDD``, 2.17% (15.2 mV) on ``VSS``
-     - release-1.1, make-signoff-2
+     - 1.69% (11.8 mV) on ``VDD``, 1.78% (12.4 mV) on ``VSS``
+     - make-signoff-3
      - met
    * - DRC and LVS of the top
      - 0 DRC violations on 212 of 1,056 windows, no short, no open net
-     - make-signoff-1
+     - make-signoff-3
      - met
    * - gate-level runs and crossings of the top
      - 24 of 24 gate-level items, crossings 3 of 3 items
-     - make-signoff-1
+     - make-signoff-3
      - met
    * - scan shift through every chain
      - 16 chains, 33,006 of 33,006 flops
-     - make-signoff-1
+     - make-signoff-3
      - met
    * - four-state run through reset and one burst
      - 24 burst words of 24 on ``dm_*`` without X or Z
-     - make-signoff-1
+     - make-signoff-3
      - met
    * - mutants caught by the top's testbench
      - 25 of 30, 26 needed (85% at a release); the five survivors are
        proved equivalent by the own checks ``survivor-proof`` and
        ``survivor-proofs``, 25 of 25 with them set aside
-     - make-signoff-2, survivor-proofs
+     - make-signoff-3, survivor-proofs
      - open, on the pending list
 
-The whole sign-off of make-signoff-2, like that of make-signoff-1, gives
-the top SIGNOFF OPEN: 28 checks pass, and the only open one is the mutant
-score of the top's testbench, 25 of 30. The sign-off command's own proof of
-each survivor stops undecided at its CPU limit. The project's own checks
-prove all five equivalent to the design from an all-zero start (survivor 21
-for all 256 values of the saturation stage, survivors 15, 16, 17 and 24 by
-unbounded proofs of the blocks that hold them, under the specification's
-rules for ``scan_en``, the core reset's length and the buffer's word
-counter), so no input that the specification allows tells them from the
-design (runs survivor-proofs). The command counts them as survivors all the
-same, and its release run of the top fails on the mutation bar. The block is
-therefore not signed off. The checks
+The whole sign-off of make-signoff-3, like those of make-signoff-1 and
+make-signoff-2, gives the top SIGNOFF OPEN: 28 checks pass, and the only
+open one is the mutant score of the top's testbench, 25 of 30, with the
+same five survivors. The sign-off command's own proof of each survivor
+stops undecided at its CPU limit. The project's own checks prove all five
+equivalent to the design from an all-zero start (survivor 21 for all 256
+values of the saturation stage, survivors 15, 16, 17 and 24 by unbounded
+proofs of the blocks that hold them, under the specification's rules for
+``scan_en``, the core reset's length and the buffer's word counter), so no
+input that the specification allows tells them from the design (run
+survivor-proofs, and again in make-signoff-3). The command counts them as
+survivors all the same, and its release run of the top failed on the
+mutation bar in make-signoff-2. The block is therefore not signed off. The checks
 ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
 to judge, the antenna check because the kit has no antenna rules.
 
@@ -532,11 +587,12 @@ netlists together. The crossings check searches ``func`` alone, because
 ASAP7 has no LVS deck, so sign-off traces the metal and vias to the cells'
 pins and extracts no device, and it traces the tile to its pins without
 checking inside it. The design rule deck ran 258 rules on a sample of 212 of
-the die's 1,056 windows. Its 112,985 markers all fall in 14 rules that the
-kit's stock blocks break too, which sign-off does not judge. The first sign-off
-run, top-signoff-1 on the first layout of top-route-1, passed the gate-level
-runs and had five failures, whose causes were fixed before top-route-2. It
-was stopped in the design rule check and recorded nothing.
+the die's 1,056 windows. Its 118,370 markers all fall in 14 rules that the
+kit's stock blocks break too, which sign-off does not judge
+(make-signoff-3). The first sign-off run, top-signoff-1 on the first layout
+of top-route-1, passed the gate-level runs and had five failures, whose
+causes were fixed before top-route-2. It was stopped in the design rule
+check and recorded nothing.
 
 phase_tile
 ----------

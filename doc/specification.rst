@@ -604,14 +604,26 @@ Scan and clock gating
 ---------------------
 
 Scan is full. Flops are swapped to ``SDFHx1`` after the floorplan and
-stitched by location after the first global placement. The tile has four
-chains. The top has sixteen: chain 0 for the ``axi_clk`` registers and
-chains 1 to 15 through the tile chains and the core registers. A
-synchronizer is stitched from its first stage into its second, and no chain
-ends on a first stage. In the RTL, the tile ties ``scan_out`` low and the
-top threads the tile chains in order of tile index, tile chain c of tile t
-(g = 4t + c) on top chain 1 + (g mod 15); the stitching then adds the
-registers of each level.
+stitched after the first global placement. The tile has four chains,
+stitched by location. The top has sixteen: chain 0 for the ``axi_clk``
+registers and chains 1 to 15 through the tile chains and then the core
+registers. In the RTL, the tile ties ``scan_out`` low and the top threads
+the tile chains in order of tile index, tile chain c of tile t (g = 4t + c)
+on top chain 1 + (g mod 15); the stitching then adds the registers of each
+level. A synchronizer is stitched from its first stage into its second, and
+no chain ends on a first stage.
+
+The top's registers are stitched by clock gate and then by place. The flops
+behind each clock gate form a group, and so do the ungated flops of each
+clock. Each group is walked in bands, the groups are taken in order of
+their mean x, and the list is cut into the chains: 364 registers on chain
+0, 535 on chains 1 to 9 and 11 to 14, 536 on chain 10 and 527 on chain 15.
+After the clock tree each chain is reordered so that neighbouring registers
+share a leaf of the tree. The reorder keeps each chain's members, its first
+and last units and the synchronizer pairs, so the lengths and the rules
+above hold. In layout run top-route-5, 7,600 of the 8,382 links into the
+top's registers lie within one leaf, 438 cross leaves behind one gate, 343
+cross gates and none crosses between the clocks.
 
 ``scan_en`` is held at 0 by case analysis in ``func``; in ``shift`` it is 1
 and both clock ports carry the 100 MHz tester clock.
@@ -699,11 +711,39 @@ pins through macro grids. The static drop limit of 3% per rail is shared as
 3 mW counted for each SRAM. The supply points are a bump array on M9, named
 in the top's sign-off configuration: 16 by 4 bumps at a 40 um pitch over
 the die, VDD and VSS in a checkerboard, each a 16 um pad fed on every M9
-strap of its rail beneath it. The M9 straps are 3.2 um wide at a pitch of
-10.8 um for each rail, so that each pad covers at least one strap of its
-rail; with straps of 1.6 um at 21.6 um the drop was 3.93% (top-signoff-1),
-and with these it is 1.89% on VDD and 1.93% on VSS in the whole sign-off
-run (make-signoff-1). The M8 straps are 1.6 um wide at 10.8 um.
+strap of its rail beneath it. The M9 straps are 3.6 um wide, 1.6 um apart,
+at a pitch of 10.8 um for each rail, so that each pad covers at least one
+strap of its rail. The M8 straps are 1.6 um wide, at a pitch of 5.4 um over
+the tiles and 10.8 um over the spine. With M8 at 10.8 um everywhere, about
+two thirds of the drop to the worst tile centres accrued sideways on the
+mesh, from a bump some 30 um to the east, and M8 is the mesh's only
+horizontal layer. The pitch was therefore halved over the tiles. The spine
+keeps 10.8 um, because at 5.4 um the grid generator lengthened 55 of the
+spine's M7 straps into signal tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - run
+   * - M9 1.6 um at 21.6 um, M8 at 10.8 um
+     - 3.93%
+     - not run
+     - top-signoff-1
+   * - M9 3.2 um at 10.8 um, M8 at 10.8 um
+     - 2.12%
+     - 2.17%
+     - make-signoff-2
+   * - M9 3.6 um at 10.8 um, M8 at 5.4 um over the tiles
+     - 1.69%
+     - 1.78%
+     - make-signoff-3
+
+The first drop is from a run of the power and IR checks alone on an
+earlier layout. The others are from the whole sign-off run, with each tile
+at the 12.11 mW of its own workload.
 
 Clock tree
 ----------
@@ -718,20 +758,29 @@ The top's tree is built the same way, from ``clk`` at the middle of the
 north edge. The tiles' clock pins are sinks whose timing views carry the
 tile's insertion delay, so the tree builder reaches them earlier by that
 delay and balances the tiles' registers against the top's. The ``clk`` tree
-has 980 buffers in 15 levels for 8,038 sinks, and a mean insertion delay of
-401 ps (SS), 297 ps (TT) and 238 ps (FF) to the top's registers. The
-``axi_clk`` tree (26 buffers, 5 levels, 364 sinks) is delayed at its root by
-a chain of ``BUFx2`` cells, added one at a time until the ``axi_clk``
-registers meet the mean arrival of the core registers that exchange data
-with the register file; 14 buffers leave them 6.0 ps apart. These figures
-are from layout run top-route-2.
+has 896 buffers in 12 levels for 8,038 sinks, and a mean insertion delay of
+380 ps (SS), 283 ps (TT) and 228 ps (FF) to the top's registers. The
+``axi_clk`` tree (36 buffers, 5 levels, 364 sinks) is delayed at its root by
+a chain of ``BUFx2`` cells, added one at a time until, on the early
+arrivals of the fast corner, the ``axi_clk`` registers launch no earlier
+than the core registers that they feed. Hold of those paths is tightest
+there, and setup at the slow corner has room. The chain has 14 buffers,
+which leave the ``axi_clk`` registers 4.9 ps after the core registers that
+they feed at the fast corner, and 33.3 ps after the core registers that
+exchange data with them on the late arrivals of the slow corner. The top's
+hold repair times paths without the crosstalk terms and aims at 4 ps after
+the tree and 5 ps at global routing, and an ECO stage mends hold below 2 ps
+on the routed layout's extraction, which leaves 590 hold buffers. These
+figures are from layout run top-route-5.
 
 The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
 hierarchy. The own skew check times both levels flat on extracted
 parasitics: over every ``core_clk`` sink of both levels the arrivals spread
-by 17.3 ps (SS), 17.5 ps (TT) and 20.9 ps (FF), and across the tile boundary
-by 14.2, 16.1 and 18.9 ps. The ``axi_clk`` registers spread by 4.3 to
-5.3 ps and lie inside the ``core_clk`` window at every corner
-(make-signoff-1). The tree builder therefore stands in for the trunk with a tap for each tile column that the plan named, which
-was not built.
+by 17.8 ps (SS), 21.1 ps (TT) and 26.0 ps (FF), and across the tile
+boundary by 14.2, 18.0 and 22.1 ps. The ``axi_clk`` registers spread by 3.0
+to 3.4 ps. They lie inside the ``core_clk`` window at the fast corner and
+after its latest sink by 1.4 ps (TT) and 19.8 ps (SS), since the delay
+chain is set at the fast corner (make-signoff-3). The tree builder
+therefore stands in for the trunk with a tap for each tile column that the
+plan named, which was not built.
