@@ -212,7 +212,7 @@ and a stage without global routing has no overflow or DRC count.
    * - hold-buffers
      - d7be37b (layout of make-signoff-2)
      - top
-     - hold buffers counted by stage, path group and cause, no change to the layout: 10,853, of which 7,753 pad paths that meet hold without them
+     - hold buffers counted by stage, path group and cause, no change to the layout: 10,853, of which 7,753 pad paths that meet hold without them; its Release 1.2 section counts make-signoff-3's 590, and its last section the tile's 702
      - n/a
      - n/a
      - +7.5 top
@@ -231,5 +231,60 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - 1,989.4 tile, 8,860.9 top
      - make-signoff-2.rst
+   * - top-route-3
+     - 5d7b66e
+     - dingo_cpr
+     - global routing to GDS; the repairs' hold margins from the measured correlation with sign-off, no padding of met ends, ``axi_clk`` tuned at FF; 1,174 hold buffers; sign-off slack alone: hold fails at FF on 26 endpoints
+     - +65.5 (sign-off)
+     - 0
+     - -2.6 (sign-off)
+     - 2 edges over the adjusted capacity
+     - 0
+     - 7,388.2 at global routing
+     - top-route-3.rst
+   * - top-route-4
+     - 3806733
+     - dingo_cpr
+     - GDS; scan by clock gate and leaf, ECO stage for hold; 659 hold buffers; sign-off slack, clocks, electrical and routing pass
+     - +49.1 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 7 edges over the adjusted capacity
+     - 0
+     - 7,678.9 at the ECO stage
+     - top-route-4.rst
+   * - top-route-5
+     - 2e4b2c3
+     - dingo_cpr
+     - GDS; M8 at 5.4 um over the tiles and M9 3.6 um wide; ECO margin 2 ps; 590 hold buffers; signed off as make-signoff-3
+     - +48.9 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - 9 edges over the adjusted capacity
+     - 0
+     - 7,310.5
+     - top-route-5.rst
+   * - make-signoff-3
+     - 2e4b2c3
+     - both
+     - clean-clone make signoff, then --release on each level: tile SIGNOFF PASS twice (the same files as make-signoff-2); top SIGNOFF OPEN, and SIGNOFF FAIL at the release on the mutation bar (25 of 30); own checks pass
+     - +26.4 tile, +48.9 top, +21.8 flat
+     - 0
+     - +7.3 tile, +2.3 top, +3.6 flat
+     - as top-route-5
+     - 0
+     - 1,989.4 tile, 7,310.5 top
+     - make-signoff-3.rst
+   * - release-1.2
+     - 2e4b2c3
+     - both
+     - release 1.2 declared on make-signoff-3 and its release runs
+     - as make-signoff-3
+     - 0
+     - as make-signoff-3
+     - as make-signoff-3
+     - 0
+     - as make-signoff-3
+     - release-1.2.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
