@@ -2,4 +2,5 @@ set core_period [get_property [get_clocks core_clk] period]
 
 set broadcast [get_ports {bc_valid bc_start bc_end bc_flush bc_i[*] bc_q[*] bc_phase[*] tile_index[*]}]
 set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $broadcast
-set_input_delay {*}$core_outside -min 0 $broadcast
+source constraints/broadcast_hold.sdc
+set_input_delay {*}$core_outside -min $broadcast_hold $broadcast
