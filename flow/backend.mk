@@ -11,6 +11,8 @@ BACKEND_SETTINGS := flow/$(LEVEL)/backend.mk tools/backend.mk $(BACKEND_HOOK) \
 .PHONY: cts cts-repair global-route route fill final gds views-final image-final signoff-level handoff
 
 $(eval $(call stage,4_1_cts,$(BUILD)/3_3_repair.odb,$(CTS_TCL),$(BACKEND_SETTINGS)))
+# the tree stage sources the scan reorder, so its stamp reads that script too
+$(STAMPS)/4_1_cts: private LAYOUT_SCRIPTS += flow/scripts/scan_reorder.tcl
 $(eval $(call stage,4_2_cts_repair,$(BUILD)/4_1_cts.odb,flow/scripts/cts_repair.tcl,$(BACKEND_SETTINGS)))
 
 $(eval $(call stage,5_1_grt,$(BUILD)/4_2_cts_repair.odb,$(GLOBAL_ROUTE_TCL),$(BACKEND_SETTINGS)))

@@ -149,4 +149,17 @@ own-checks:
 	done; printf "\nown checks\n$$results"; exit $$status
 
 -include flow/$(LEVEL)/hold.mk
--include flow/$(LEVEL)/scan.mk
+
+# scan links of a stage by the clocking of their two ends, with the hold buffers on them
+SCAN_LINK_STAGE ?= 5_1_grt
+
+.PHONY: scan-links
+scan-links: private NUM_CORES = 4
+scan-links:
+	@test -f $(BUILD)/$(SCAN_LINK_STAGE).odb || { echo "scan-links: no database $(BUILD)/$(SCAN_LINK_STAGE).odb" >&2; exit 1; }
+	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
+	@rm -f $(LAYOUT_REPORTS)/$(SCAN_LINK_STAGE).scan_links.rpt
+	CORNERS=fast LAYOUT_INPUT=$(BUILD)/$(SCAN_LINK_STAGE).odb SCAN_LINK_REPORT=$(LAYOUT_REPORTS)/$(SCAN_LINK_STAGE).scan_links.rpt \
+	  $(call layout,flow/scripts/scan_links.tcl,$(LOGS)/$(SCAN_LINK_STAGE).scan_links.log) > /dev/null \
+	  || { tail -n 5 $(LOGS)/$(SCAN_LINK_STAGE).scan_links.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/$(SCAN_LINK_STAGE).scan_links.rpt

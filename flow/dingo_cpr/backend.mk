@@ -29,7 +29,7 @@ export DETAILED_ROUTE_ITERATIONS = 64
 
 # hold misses left by detailed routing are mended on the routed layout's extraction, which reads hold a median 0.2 ps
 # and at most 1.7 ps above sign-off's under 20 ps at the fast corner (make hold-correlation on make-signoff-2)
-ROUTE_ECO_TCL = flow/dingo_cpr/route_eco.tcl
+ROUTE_ECO_TCL = flow/scripts/route_eco.tcl
 export ROUTE_HOLD_SLACK_MARGIN = 2
 
 # fill

@@ -74,7 +74,7 @@ while {$gap > 0} {
 puts [format "axi_clk delayed by %d buffers: early arrivals %.1f ps from the core registers that it feeds, late ones %.1f ps from those beside it" \
   $chain $gap $late_gap]
 
-source flow/dingo_cpr/scan_reorder.tcl
+source flow/scripts/scan_reorder.tcl
 detailed_placement
 check_placement
 

@@ -31,3 +31,17 @@ hold-causes:
 	    || { tail -n 20 $(LOGS)/hold_padding.margin$$margin.log; exit 1; }; \
 	done
 	cat $(LAYOUT_REPORTS)/hold_causes.rpt $(foreach margin,$(HOLD_REPAIR_MARGINS),$(LAYOUT_REPORTS)/hold_padding.margin$(margin).rpt)
+
+# hold buffers of a stage by the path group of the pins they join
+HOLD_STAGE ?= 4_2_cts_repair
+
+.PHONY: hold-buffers
+hold-buffers:
+	@test -f $(BUILD)/$(HOLD_STAGE).odb || { echo "hold-buffers: no database $(BUILD)/$(HOLD_STAGE).odb" >&2; exit 1; }
+	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
+	@rm -f $(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt
+	CORNERS=fast LAYOUT_INPUT=$(BUILD)/$(HOLD_STAGE).odb LAYOUT_OUTPUT=$(BUILD)/$(HOLD_STAGE) \
+	  HOLD_BUFFER_REPORT=$(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt \
+	  $(call layout,flow/phase_tile/hold_buffers.tcl,$(LOGS)/$(HOLD_STAGE).hold_buffers.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/$(HOLD_STAGE).hold_buffers.log; exit 1; }
+	cat $(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt

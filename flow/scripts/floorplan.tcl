@@ -28,13 +28,15 @@ set width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
 set sites [expr {int(ceil($width / $site_width))}]
 set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 
-# once a level has been routed, its core keeps the pin edge's width and takes the rows that hold
-# the routed cell area nearest the target utilization
+# once a level has been routed, its core keeps the pin edge's width and takes the rows that bring the routed cells
+# and the taps nearest the target utilization; a row holds the same taps however many rows there are
 if {[info exists ::env(CORE_SITES)] && [info exists ::env(ROUTED_CELL_AREA)]} {
   set sites $::env(CORE_SITES)
-  set rows [expr {int(round($::env(ROUTED_CELL_AREA) / ($::env(CORE_UTILIZATION) / 100.0) / ($sites * $site_width) / $row_height))}]
-  puts [format "floorplan: core from the routed cell area of %.1f um2, %d sites wide, %.1f%% in %d rows" \
-    $::env(ROUTED_CELL_AREA) $sites [expr {100.0 * $::env(ROUTED_CELL_AREA) / ($sites * $site_width * $rows * $row_height)}] $rows]
+  set row_area [expr {$sites * $site_width * $row_height}]
+  set row_taps [expr {$::env(ROUTED_TAP_AREA) / $::env(ROUTED_ROWS)}]
+  set rows [expr {int(round($::env(ROUTED_CELL_AREA) / ($::env(CORE_UTILIZATION) / 100.0 * $row_area - $row_taps)))}]
+  puts [format "floorplan: core from the routed cell area of %.1f um2 and %.3f um2 of taps a row, %d sites wide, %.2f%% in %d rows" \
+    $::env(ROUTED_CELL_AREA) $row_taps $sites [expr {100.0 * ($::env(ROUTED_CELL_AREA) + $rows * $row_taps) / ($rows * $row_area)}] $rows]
 }
 set margin $::env(CORE_MARGIN)
 set core_width [expr {$sites * $site_width}]
