@@ -51,6 +51,8 @@ FLAT_CORNERS = slow fast
 FLAT_MODES = func shift
 SKEW_CORNERS = slow typical fast
 FLAT_CONSTRAINTS ?= constraints/$(DESIGN_NAME)
+TILE_CONSTRAINTS ?= constraints/$(MACRO_LEVEL)
+BROADCAST_HOLD_CHECK ?=
 SKEW_LIMIT = 100
 SKEW_TARGET = 40
 flat_inputs = TILE_NETLIST=$(MACRO_FINAL).v TILE_SPEF=$(MACRO_FINAL).spef TOP_NETLIST=$(FINAL).v TOP_SPEF=$(FINAL).spef \
@@ -59,7 +61,8 @@ need_tiles = @test -n "$(MACRO_LEVEL)" || { echo "$@: runs on a level that place
 
 flat-timing hierarchy-skew: private NUM_CORES = 4
 
-# both levels flat, one session for each corner and mode
+# both levels flat, one session for each corner and mode, with the delivery at the tile inputs;
+# BROADCAST_HOLD_CHECK replaces the broadcast budget of the constraints
 flat-timing:
 	$(need_tiles)
 	@mkdir -p $(CHECKS)/flat_timing
@@ -67,6 +70,7 @@ flat-timing:
 	  report=$(CHECKS)/flat_timing/flat_timing.$$corner.$$mode.rpt; log=$(CHECKS)/flat_timing/$$corner.$$mode.log; \
 	  rm -f $$report; \
 	  CORNER=$$corner MODE=$$mode FLAT_SDC=$(FLAT_CONSTRAINTS).$$mode.sdc FLAT_REPORTS=$(CHECKS)/flat_timing $(flat_inputs) \
+	    TILE_SDC=$(TILE_CONSTRAINTS).$$mode.sdc BROADCAST_HOLD_CHECK="$(BROADCAST_HOLD_CHECK)" \
 	    $(call layout,flow/checks/flat_timing.tcl,$$log) > /dev/null; result=$$?; \
 	  if test -f $$report; then cat $$report; else tail -n 20 $$log; fi; \
 	  test $$result -eq 0 -a -f $$report || { echo "FAIL  $$corner $$mode, see $$log"; status=1; }; echo; \

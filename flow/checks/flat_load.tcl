@@ -17,6 +17,15 @@ foreach netlist [list $::env(TILE_NETLIST) $::env(TOP_NETLIST)] {
   }
   read_verilog $netlist
 }
+
+# the tile linked alone first, where the caller defines tile_alone, since linking the flat design drops its constraints and parasitics
+if {[llength [info procs tile_alone]]} {
+  link_design $::env(TILE_MASTER)
+  read_spef $::env(TILE_SPEF)
+  set ::clock_tree_built 1
+  tile_alone
+}
+
 if {![link_design -hier $::env(DESIGN_NAME) -no_black_boxes]} {
   error "$::env(DESIGN_NAME) has cells that neither the netlists nor the libraries define"
 }
