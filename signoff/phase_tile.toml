@@ -10,10 +10,12 @@ name = "shift"
 sdc = ["constraints/phase_tile.shift.sdc"]
 
 # boundary split: the spine takes 55% of the period and 10% is kept for skew between the levels
+# hold budget: the broadcast reaches the tile at least 25 ps (2.8125% of the period) after its reference clock;
+# flat timing of make-signoff-3 measures the least delivery as 37.6 ps at the fast corner and 71.2 ps at the slow one
 [[timing.port]]
 name = ["bc_*", "tile_index"]
 modes = ["func"]
-input_pct = [0, 65]
+input_pct = [2.8125, 65]
 
 [[timing.port]]
 name = ["tr_*"]
@@ -25,6 +27,12 @@ name = ["*"]
 modes = ["func"]
 input_pct = [0, 45]
 output_pct = [0, 65]
+
+# the same hold budget of 25 ps in shift mode (0.25% of its period), where the least delivery is the same
+[[timing.port]]
+name = ["bc_*", "tile_index"]
+modes = ["shift"]
+input_pct = [0.25, 40]
 
 [[timing.port]]
 name = ["*"]

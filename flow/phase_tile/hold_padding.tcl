@@ -162,3 +162,6 @@ set file [open $::env(HOLD_PADDING_REPORT) w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+
+# the repaired database, for hold-buffers
+write_db $::env(LAYOUT_OUTPUT).odb

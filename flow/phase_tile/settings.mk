@@ -7,9 +7,11 @@ export SYNTH_BLACKBOXES =
 export CORE_UTILIZATION = 58
 export CORE_ASPECT_RATIO = 0.693
 export CORE_MARGIN = 1.08
-# resized from the routed cell area of tile-signoff-1 (1,988.2 um2), with the pin edge's 1,338 sites kept
+# resized from the routed cell and tap area of tile-route-1 (172 rows), with the pin edge's 1,338 sites kept
 export CORE_SITES = 1338
-export ROUTED_CELL_AREA = 1988.2
+export ROUTED_CELL_AREA = 1927.2
+export ROUTED_TAP_AREA = 15.1
+export ROUTED_ROWS = 172
 export SCAN_SWAP_AREA = 0.073
 export LAYOUT_GROWTH = 15
 export IO_PLACER_V = M5 M3
@@ -18,6 +20,10 @@ export PIN_SIDES = *:bottom
 export CENTRED_PINS = clk
 export PDN_TCL = flow/phase_tile/pdn.tcl
 export SUPPLY_PIN_LAYER = M6
+
+# timing on tables alone, as sign-off reads it: the crosstalk terms move the tile's hold estimates about 4 ps
+# below the sign-off extraction (make hold-correlation)
+export AIM_CROSSTALK = off
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -28,8 +34,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.66
 export OR_SEED = 1
 
-# scan
+# scan, stitched by clock branch (each stage's gate and the ungated branch), then by place within a branch
 export SCAN_CHAINS = 4
+export SCAN_STITCH_ORDER = gate
 
 # equivalence
 export EQUIVALENCE_CLOCKS = clk
