@@ -120,11 +120,13 @@ $(BUILD)/$(DESIGN_NAME)_%.lib: $(STAMPS)/abstract
 	mv $@.tmp $@
 
 # views of the hardened levels that this one places, brought up to date first:
-# those of the routed level (views-final), or of the placed one (abstract), as in CI
+# those of the routed level (views-final), or of the placed one (abstract), as in CI;
+# a routed tile's outline must hold its cells at the target utilization before the top's floorplan reads it
 MACRO_VIEW_TARGET ?= views-final
+MACRO_VIEW_CHECKS ?= $(if $(filter views-final,$(MACRO_VIEW_TARGET)),tile-utilization)
 ifneq ($(MACRO_VIEWS),)
 $(MACRO_VIEWS) &: FORCE
-	$(MAKE) LEVEL=$(MACRO_LEVEL) BUILD=build/$(MACRO_LEVEL) $(MACRO_VIEW_TARGET)
+	$(MAKE) LEVEL=$(MACRO_LEVEL) BUILD=build/$(MACRO_LEVEL) $(MACRO_VIEW_TARGET) $(MACRO_VIEW_CHECKS)
 endif
 
 # picture of the last stage, from its DEF

@@ -11,15 +11,14 @@ export CTS_DELAY_CHAIN_MAX = 24
 CTS_TCL = flow/dingo_cpr/cts.tcl
 
 # repair behind the tree and at global routing
-# Hold margins come from the correlation of the stages' estimates with the sign-off extraction on make-signoff-2's
-# routed top, under 20 ps at the fast corner (make hold-correlation, runs/hold-buffers.rst): with the crosstalk terms
-# left out (settings.mk) the placement estimate reads a median 0.2 ps and at most 3.6 ps above sign-off, the global
-# routes a median 0.2 and at most 4.8 ps above; no endpoint is under 20 ps at the slow corner. An endpoint left at
-# either margin then meets hold at sign-off. Ends that meet the margin get no padding: at the default the repair after
-# the tree padded 2,778 endpoints that met hold at its own timing, and the one at global routing 4,745 that all did.
+# Each hold margin covers the most optimistic 1% of its estimate against the sign-off extraction under 20 ps at the
+# fast corner (make hold-correlation): on make-signoff-3's top, +5.4 ps (placement) and +5.3 ps (global routes), with
+# the crosstalk terms left out (settings.mk); on make-signoff-2's, +1.6 and +1.8. No endpoint is under 20 ps at the
+# slow corner without the terms. Ends that meet the margin get no padding: at the default the repair after the tree
+# padded 2,778 endpoints that met hold at its own timing, and the one at global routing 4,745 that all did.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 4
-export GRT_HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 5.5
+export GRT_HOLD_SLACK_MARGIN = 5.5
 export HOLD_PADDING = off
 
 # routing
@@ -27,10 +26,10 @@ GLOBAL_ROUTE_TCL = flow/dingo_cpr/global_route.tcl
 export ROUTE_LAYER_ADJUSTMENT = 0.2
 export DETAILED_ROUTE_ITERATIONS = 64
 
-# hold misses left by detailed routing are mended on the routed layout's extraction, which reads hold a median 0.2 ps
-# and at most 1.7 ps above sign-off's under 20 ps at the fast corner (make hold-correlation on make-signoff-2)
+# hold misses left by detailed routing are mended on the routed layout's extraction, whose most optimistic endpoint
+# under 20 ps at the fast corner reads 3.8 ps above sign-off on make-signoff-3's top (1.7 ps on make-signoff-2's)
 ROUTE_ECO_TCL = flow/scripts/route_eco.tcl
-export ROUTE_HOLD_SLACK_MARGIN = 2
+export ROUTE_HOLD_SLACK_MARGIN = 4
 
 # fill
 export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
@@ -43,6 +42,12 @@ export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_FILES += build/phase_tile/6_final.gds
 export GDS_ALLOW_EMPTY = $(SRAM_MASTER)
 $(BUILD)/6_final.gds: build/phase_tile/6_final.gds
+
+# supply points of the sign-off drop analysis, a bump array over the routed top's M9 straps, written into the
+# sign-off configuration, where the committed file must follow the layout
+.PHONY: bumps
+bumps: $(BUILD)/6_final.odb
+	python3 flow/dingo_cpr/bumps.py --def $(BUILD)/6_final.def --output signoff/dingo_cpr.bumps.toml
 
 # clock arrivals by corner, one corner a session, with the tile's mean insertion delay at its registers
 export TILE_INSERTION = $(shell awk '/^mean arrival of core_clk/ { sub(":", "", $$5); print $$5, $$6 }' build/phase_tile/reports/6_final.clock.rpt 2>/dev/null)
