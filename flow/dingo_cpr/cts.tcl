@@ -48,8 +48,8 @@ puts [format "axi_clk registers: %d, core_clk registers beside them: %d, fed by 
   [llength $axi_pins] [llength $core_pins] [llength $fed_pins]]
 
 # axi_clk tree delayed at its root by a chain of buffers until, on the early arrivals of the fast corner, its registers
-# launch no earlier than the core registers that they feed; hold of those paths is tight there, setup at the slow corner
-# has room
+# launch at least the hold margin later than the core registers that they feed; hold of those paths is tight there,
+# setup at the slow corner has room, and with no lead the repair pads the parameter latch's inputs up to the margin
 proc axi_gaps {} {
   list [expr {[mean_arrival $::fed_pins arrival_min_rise] - [mean_arrival $::axi_pins arrival_min_rise]}] \
     [expr {[mean_arrival $::core_pins] - [mean_arrival $::axi_pins]}]
@@ -60,7 +60,7 @@ set root_inst [[ord::get_db_block] findInst [get_full_name $root]]
 set location [lmap coordinate [$root_inst getLocation] {ord::dbu_to_microns $coordinate}]
 lassign [axi_gaps] gap late_gap
 set chain 0
-while {$gap > 0} {
+while {$gap > -$::env(HOLD_SLACK_MARGIN)} {
   if {$chain == $::env(CTS_DELAY_CHAIN_MAX)} {
     error [format "axi_clk is still %.1f ps ahead of the core registers it feeds after %d buffers" $gap $chain]
   }
