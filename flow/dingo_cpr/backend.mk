@@ -12,10 +12,10 @@ CTS_TCL = flow/dingo_cpr/cts.tcl
 
 # repair behind the tree and at global routing
 # Each hold margin covers the most optimistic 1% of its estimate against the sign-off extraction under 20 ps at the
-# fast corner (make hold-correlation): on make-signoff-3's top, +5.4 ps (placement) and +5.3 ps (global routes), with
-# the crosstalk terms left out (settings.mk); on make-signoff-2's, +1.6 and +1.8. No endpoint is under 20 ps at the
-# slow corner without the terms. Ends that meet the margin get no padding: at the default the repair after the tree
-# padded 2,778 endpoints that met hold at its own timing, and the one at global routing 4,745 that all did.
+# fast corner (make hold-correlation), with the crosstalk terms left out (settings.mk): +5.4 ps (placement) and
+# +5.3 ps (global routes) on make-signoff-3's top, +3.3 and +3.5 ps on top-route-6's. No endpoint is under 20 ps at
+# the slow corner without the terms. Ends that meet the margin get no padding: at the default the repair after the
+# tree padded 2,778 endpoints that met hold at its own timing, and the one at global routing 4,745 that all did.
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 5.5
 export GRT_HOLD_SLACK_MARGIN = 5.5
@@ -27,9 +27,9 @@ export ROUTE_LAYER_ADJUSTMENT = 0.2
 export DETAILED_ROUTE_ITERATIONS = 64
 
 # hold misses left by detailed routing are mended on the routed layout's extraction, whose most optimistic endpoint
-# under 20 ps at the fast corner reads 3.8 ps above sign-off on make-signoff-3's top (1.7 ps on make-signoff-2's)
+# under 20 ps at the fast corner reads 3.8 ps above sign-off on make-signoff-3's top and 4.8 ps on top-route-6's
 ROUTE_ECO_TCL = flow/scripts/route_eco.tcl
-export ROUTE_HOLD_SLACK_MARGIN = 4
+export ROUTE_HOLD_SLACK_MARGIN = 5
 
 # fill
 export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))

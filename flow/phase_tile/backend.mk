@@ -9,22 +9,23 @@ export CTS_MAX_SLEW = 45
 
 # repair behind the tree
 # The hold margin covers the most optimistic 1% of the placement estimate against the sign-off extraction under 20 ps
-# (make hold-correlation on make-signoff-3's tile, crosstalk terms out): +1.7 ps at the fast corner, a median of
-# +0.1, and 0.0 at the slow one. With the terms in, the estimate reads a median 3.9 ps low and pads paths that
-# sign-off meets (92 buffers at 0 ps against 52 at 2 ps without them, in the replay with the broadcast budget).
-# Ends that meet the margin get no padding: with it, 108 of 109 ends that met 6 ps at both corners were padded.
+# (make hold-correlation, crosstalk terms out) on two layouts: make-signoff-3's tile, +1.7 ps at the fast corner and
+# 0.0 at the slow one, and tile-route-2, +2.2 and +3.5 ps, where the widest gaps lie at the input registers behind the
+# broadcast budget. With the terms in, the estimate reads a median 3.9 ps low and pads paths that sign-off meets (92
+# buffers at 0 ps against 52 at 2 ps without them, in the replay with the broadcast budget). Ends that meet the margin
+# get no padding: with it, 108 of 109 ends that met 6 ps at both corners were padded.
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 2
+export HOLD_SLACK_MARGIN = 3.5
 export HOLD_PADDING = off
 
 # routing
 export ROUTE_LAYER_ADJUSTMENT = 0.2
 export DETAILED_ROUTE_ITERATIONS = 64
 
-# hold misses left by detailed routing are mended on the routed layout's extraction, which reads hold a median 0.2 ps
-# and at most 1.0 ps above sign-off's under 20 ps at the fast corner (crosstalk terms out, make-signoff-3's tile)
+# hold misses left by detailed routing are mended on the routed layout's extraction, whose most optimistic endpoint
+# under 20 ps reads 1.0 ps above sign-off's on make-signoff-3's tile and 1.4 (fast) and 1.6 ps (slow) on tile-route-2
 ROUTE_ECO_TCL = flow/scripts/route_eco.tcl
-export ROUTE_HOLD_SLACK_MARGIN = 1
+export ROUTE_HOLD_SLACK_MARGIN = 2
 
 # fill
 export FILL_CELLS = $(foreach tag,$(vt_tags),FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
