@@ -19,6 +19,7 @@ export SUPPLY_PORT_LAYERS =
 export SCAN_STITCH_ORDER = location
 export AIM_CROSSTALK = on
 export HOLD_PADDING = on
+export PIN_EDGE =
 MACRO_VIEWS =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk
@@ -88,6 +89,9 @@ $(eval $(call stage,2_3_scan,$(BUILD)/2_2_pdn.odb,flow/scripts/scan_swap.tcl))
 $(eval $(call stage,3_1_place,$(BUILD)/2_3_scan.odb,flow/scripts/place.tcl))
 $(eval $(call stage,3_2_stitch,$(BUILD)/3_1_place.odb,flow/scripts/stitch.tcl))
 $(eval $(call stage,3_3_repair,$(BUILD)/3_2_stitch.odb,flow/scripts/repair.tcl))
+
+# a level that keeps a released pin edge reads it in its floorplan
+$(STAMPS)/2_1_floorplan: private LAYOUT_SCRIPTS += $(PIN_EDGE)
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb

@@ -18,6 +18,9 @@ export IO_PLACER_V = M5 M3
 export IO_PLACER_H = M4
 export PIN_SIDES = *:bottom
 export CENTRED_PINS = clk
+# the pin edge of release 1.2's tile, which the top's floorplan and routing were built on; the scan stitch still moves
+# the scan ports to the ends of their chains
+export PIN_EDGE = flow/phase_tile/pin_edge.txt
 export PDN_TCL = flow/phase_tile/pdn.tcl
 export SUPPLY_PIN_LAYER = M6
 

@@ -72,7 +72,36 @@ set closed [lmap edge {top bottom left right} {
   if {$edge in $open_edges} continue
   list -exclude $edge:*
 }]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $layers {*}[concat {*}$closed]
+if {[info exists ::env(PIN_EDGE)] && $::env(PIN_EDGE) ne ""} {
+  # a released pin edge is kept pin for pin, so that a level above sees the same order whatever the rows
+  set file [open $::env(PIN_EDGE)]
+  set listed {}
+  foreach line [split [read $file] \n] {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 5} {
+      error "floorplan: unreadable line in $::env(PIN_EDGE): $line"
+    }
+    lassign $line name layer x width depth
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "floorplan: $::env(PIN_EDGE) names $name, which the design does not have"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size [list $width $depth] -force_to_die_boundary
+    lappend listed $name
+  }
+  close $file
+  set missing {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed && [$bterm getName] ni $::env(CENTRED_PINS)} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "floorplan: $::env(PIN_EDGE) leaves out [llength $missing] pins, such as [lrange $missing 0 4]"
+  }
+  puts "floorplan: [llength $listed] pins placed from $::env(PIN_EDGE)"
+} else {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $layers {*}[concat {*}$closed]
+}
 
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME)
 
