@@ -4,10 +4,11 @@ dingo-cpr design review
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and who were given only the requirements and the plan. Each
 finding below has a failing case that can be shown. R1 to R14 came from that
-review, R15 to R17 from a second reading of the plan, and R18 to R22 from
-the review of the plan for recovering the top's hold buffers (release 1.2).
-The fixes are in the dingo-cpr specification, the interface document and,
-for R18 to R22, the top's flow.
+review, R15 to R17 from a second reading of the plan, R18 to R22 from
+the review of the plan for recovering the top's hold buffers (release 1.2),
+and R23 to R27 from the review of the plan for recovering the tile's
+(release 1.3). The fixes are in the dingo-cpr specification, the interface
+document and, for R18 to R27, the flow and the own checks.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
@@ -18,7 +19,8 @@ records: tile-signoff-2 is the resized tile, top-route-2 the routed top
 built around it, and make-signoff-1 the whole sign-off of both levels from a
 clean checkout, which also ran the own checks on the routed netlists.
 top-route-5 is the top of release 1.2, signed off from a clean checkout as
-make-signoff-3.
+make-signoff-3; tile-route-4 and top-route-8 are the tile and top of
+release 1.3, signed off from a clean checkout as make-signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -353,4 +355,67 @@ make-signoff-3.
        and 229 in make-signoff-2); 9 of the 29 padded SRAM paths miss hold
        without their buffers.
 
-Twenty-one rows are closed, and R18 is closed in part.
+   * - R23
+     - The tile's sign-off configuration rejects a minimum input delay above
+       0: every port has ``[0, 40]`` in ``shift`` and ``bc_*`` ``[0, 65]``
+       in ``func``, so a broadcast hold budget fails the ``sdc`` item.
+     - medium
+     - ``bc_*`` and ``tile_index`` have entries of their own in each mode,
+       ahead of ``*``, with the budget as the first figure (2.8125% of the
+       period in ``func``, 0.25% in ``shift``) and the measured delivery in
+       the comment above them.
+     - ``signoff run --early`` on a placed tile with a 20 ps budget: the old
+       entries fail ``sdc`` in both modes (216 ports, min at most 0), the new
+       ones pass (20 of 20 items); the tile's whole runs pass ``sdc`` in
+       both modes (tile-route-2, tile-route-3, make-signoff-4). Closed.
+   * - R24
+     - The top delivers a broadcast bit earlier than the tile's budget. The
+       tile's view carries no minimum input delay and the other checks
+       judge slack at the tile's registers, so nothing sees the shortfall.
+     - high
+     - ``make flat-timing`` reports the delivery at every tile input (the
+       earliest arrival less the clock at the copy's reference register)
+       and fails below the budget.
+     - Seen to fail on make-signoff-3 with a budget of 200 ps (every
+       session) and on the rebuilt top with 40 ps (top-route-7) and 50 ps
+       (top-route-8, 14 pins at FF); passes at 25 ps on both, least 42.8 ps
+       at FF on top-route-8. Closed.
+   * - R25
+     - A hold margin that does not cover the stage's optimistic tail leaves
+       endpoints that the stage reads as met and sign-off as missed.
+     - high
+     - The margins are set from ``make hold-correlation`` at each level, to
+       cover the most optimistic 1% of the estimates and the most
+       optimistic routed endpoint, measured on two layouts, with a comment
+       at each setting.
+     - The tile's correlation table (runs/hold-buffers.rst, tile-route-3),
+       the replay at the chosen margins, and hold at FF and SS at sign-off:
+       tile, top and flat all met (make-signoff-4). Closed in part: at the
+       top the placement estimate's 1% on top-route-7 (+7.9 ps) lies above
+       the margin after the tree (5.5 ps), which was not raised again.
+   * - R26
+     - The outline derived from the routed cell area fails the utilization
+       check, whose count holds the taps, as the cells alone did at 58.39%
+       and would at 58.59% in 173 rows.
+     - medium
+     - The rows are derived from cells and taps, with the taps scaled by the
+       row count. The top reads the tile's views only after ``make
+       tile-utilization`` passes on the routed tile.
+     - ``make tile-utilization`` before every top floorplan: 57.89% on
+       tile-route-2 and tile-route-3, 58.24% on tile-route-4. Closed.
+   * - R27
+     - A change to a shared script or Makefile default moves release 1.2's
+       top.
+     - medium
+     - The shared changes were built into the top on release 1.2's tile and
+       compared stage by stage with make-signoff-3.
+     - At commit 1d622bb, after the moves of the scan reorder, the ECO stage
+       and the scan-links report to the shared scripts and the tile's cts
+       and floorplan changes: all 14 DEFs, the 3 netlists and 3 SPEFs equal
+       make-signoff-3's (``cmp``), and the GDS has the same digest
+       (``flow/gds_digest.py``). The later shared changes (the pin edge
+       branch of the tile's floorplan script, the tile-utilization step
+       before the top's floorplan, ``PIN_EDGE`` reset for every level) were
+       not compared so. Closed in part.
+
+Twenty-four rows are closed, and R18, R25 and R27 are closed in part.

@@ -17,7 +17,10 @@ repeats it from a clean checkout of commit d7be37b with the tile's own bench
 and the top's latest cases, and gives the same layouts and figures. Release
 1.2 is declared on make-signoff-3, the same sign-off from a clean checkout
 of commit 2e4b2c3, which builds the top of top-route-5 around the unchanged
-tile.
+tile. Release 1.3 is declared on make-signoff-4, from a clean checkout of
+commit dcb09ae, which builds the tile of tile-route-4 (its hold buffers
+recovered and its outline four rows lower) and the top of top-route-8
+around it.
 
 Outline and pins
 ----------------
@@ -32,24 +35,24 @@ high.
      - value
      - run
    * - tile, width by height
-     - 74.412 by 49.680 um
-     - tile-signoff-2
+     - 74.412 by 48.600 um
+     - tile-route-4
    * - tile pitch, channel between tiles
      - 82.512 um, 8.100 um
-     - top-route-5
-   * - spine height (y = 49.680 to 108.000 um)
+     - top-route-8
+   * - spine height (y = 48.600 to 106.920 um)
      - 58.320 um
-     - top-route-5
+     - top-route-8
    * - die, width by height
-     - 651.996 by 157.680 um (4.13 to 1), 102,807 um2
-     - top-route-5
+     - 651.996 by 155.520 um (4.19 to 1), 101,398 um2
+     - top-route-8
    * - core (the spine's rows), width by height
      - 649.836 by 54.000 um
-     - top-route-5
+     - top-route-8
 
 Tiles 0 to 7 stand in the north row (R0, pins facing the spine) and tiles 8
 to 15 in the south row (MX), tile k above tile k + 8. The SRAMs stand in a
-row at y = 57.840 um, from x = 25.056 to 151.936 um (top-route-5).
+row at y = 56.784 um, from x = 25.056 to 151.936 um (top-route-8).
 
 Every signal pin lies on the die boundary. No pin is on the south edge.
 
@@ -65,12 +68,12 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - 131
      - west
      - M4
-     - y = 74.508 to 101.868
+     - y = 73.548 to 98.124
    * - ``dm_*``
      - 100
      - east
      - M4
-     - y = 62.508 to 77.484
+     - y = 65.292 to 93.324
    * - ``clk``, ``rst_n``
      - 2
      - north
@@ -80,28 +83,30 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - 2
      - north
      - M7
-     - x = 158.224 and 78.352
+     - x = 160.656 and 163.344
    * - other ``axi_*``
      - 98
      - north
      - M7
-     - x = 78.480 to 577.040
+     - x = 156.944 to 577.040
    * - ``scan_en``, ``scan_in``
      - 17
      - north
      - M7
-     - x = 74.512 to 247.440, ``scan_en`` at 239.760, ``scan_in[0]`` at
-       165.136
+     - x = 74.512 to 296.720, ``scan_en`` at 243.856, ``scan_in[0]`` at
+       296.720
    * - ``scan_out``
      - 16
      - north
      - M7
-     - x = 48.016 to 648.976
+     - x = 46.992 to 646.864
 
-The places are those of the routed top (DEF of top-route-5). The scan
+The places are those of the routed top (DEF of top-route-8). The scan
 stitch places ``scan_in[0]`` and the ``scan_out`` pins at the ends of their
-chains, so these pins move whenever the chains are stitched again. Against
-top-route-2 every ``scan_out`` pin moved, and ``scan_in[0]`` kept its place.
+chains, so these pins move whenever the chains are stitched again. The pin
+placer puts the other pins within their stretch of edge, so they move with
+the die's height: against top-route-5 (157.680 um high) the side pins and
+the AXI pins moved.
 The hand-off abstract is written from the same database. Side pins lie within
 the stretch of their edge that faces the spine. M7 carries the north pins
 because it is the only vertical layer free over the tiles, whose abstract

@@ -604,8 +604,8 @@ Scan and clock gating
 ---------------------
 
 Scan is full. Flops are swapped to ``SDFHx1`` after the floorplan and
-stitched after the first global placement. The tile has four chains,
-stitched by location. The top has sixteen: chain 0 for the ``axi_clk``
+stitched after the first global placement. The tile has four chains. The
+top has sixteen: chain 0 for the ``axi_clk``
 registers and chains 1 to 15 through the tile chains and then the core
 registers. In the RTL, the tile ties ``scan_out`` low and the top threads
 the tile chains in order of tile index, tile chain c of tile t (g = 4t + c)
@@ -613,17 +613,40 @@ on top chain 1 + (g mod 15); the stitching then adds the registers of each
 level. A synchronizer is stitched from its first stage into its second, and
 no chain ends on a first stage.
 
-The top's registers are stitched by clock gate and then by place. The flops
-behind each clock gate form a group, and so do the ungated flops of each
-clock. Each group is walked in bands, the groups are taken in order of
-their mean x, and the list is cut into the chains: 364 registers on chain
-0, 535 on chains 1 to 9 and 11 to 14, 536 on chain 10 and 527 on chain 15.
-After the clock tree each chain is reordered so that neighbouring registers
-share a leaf of the tree. The reorder keeps each chain's members, its first
-and last units and the synchronizer pairs, so the lengths and the rules
-above hold. In layout run top-route-5, 7,600 of the 8,382 links into the
-top's registers lie within one leaf, 438 cross leaves behind one gate, 343
-cross gates and none crosses between the clocks.
+Both levels stitch their registers by clock branch and then by place. The
+flops behind each clock gate form a group, and so do the ungated flops of
+each clock. Each group is walked in bands, the groups are taken in order of
+their mean x, and the list is cut into the chains: 385, 385, 385 and 384
+flops in the tile; at the top 364 registers on chain 0, 535 on chains 1 to
+9 and 11 to 14, 536 on chain 10 and 527 on chain 15. The stitch moves each
+level's ``scan_in`` and ``scan_out`` ports along their edge to the ends of
+their chains, and the top reads the tile's from its abstract. After the
+clock tree each chain is reordered so that neighbouring registers share a
+leaf of the tree. The reorder keeps each chain's members, its first and
+last units and the synchronizer pairs, so the lengths and the rules above
+hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scan links
+     - tile (tile-route-4)
+     - top's registers (top-route-8)
+   * - within one leaf
+     - 1,421
+     - 7,602
+   * - across leaves of one branch
+     - 68
+     - 456
+   * - across branches of one clock
+     - 46
+     - 323
+   * - between the clocks
+     - 0
+     - 0
+   * - from a scan input
+     - 4
+     - 1
 
 ``scan_en`` is held at 0 by case analysis in ``func``; in ``shift`` it is 1
 and both clock ports carry the 100 MHz tester clock.
@@ -642,11 +665,23 @@ The tile core was first sized from its projected final cell area at 58%
 utilization: the trial synthesis gives the cell area, the swap to scan flops
 adds 0.073 um2 a flop, and clock tree and repair add about 15%. Routed, that
 core (72.25 by 50.22 um) was 55.2% full, because tree and repair added less
-than allowed. The core is now sized from the routed cell area of that run
-(1,988.2 um2): it keeps its width of 1,338 sites, so the pins keep their
-pitch along the bottom edge, and takes the 176 rows that bring the routed
-area nearest 58% (57.9%). The tile core is 72.252 by 47.520 um and its die
-74.412 by 49.680 um (3,697 um2, against the limit of 3,700 um2).
+than allowed. The core is since sized from a routed run. It keeps its width
+of 1,338 sites, which the pin edge sets, and takes the rows R that bring the
+routed cell area A and the taps nearest 58%. Each row holds the same taps,
+so with a row of area a and taps t a row, (A + R t) / (R a) = 0.58 gives
+R = A / (0.58 a - t). With A = 1,927.2 um2, t = 15.1 um2 / 172 rows and a =
+19.508 um2 (tile-route-2), R = 171.7, so 172 rows. The tile core is 72.252
+by 46.440 um and its die 74.412 by 48.600 um (3,616.4 um2; the limit is
+3,700 um2). The released tile (tile-route-4) fills it to 58.24% with cells
+and taps (1,939.0 and 15.1 um2). Its own area would give 172.7 rows and
+round to 173 (57.90%). The rows were left at 172, within the check's 57.5
+to 58.5%, since each outline moves the routed area by some 10 um2 across
+that rounding point. Until release 1.2 the tile had 176 rows, aimed with
+the cells alone.
+
+The tile keeps release 1.2's pin edge pin for pin, in order, place and
+layer, from ``flow/phase_tile/pin_edge.txt``; only the scan ports move with
+their chains (Scan and clock gating).
 
 The top is about a 4:1 rectangle. Two rows of N/2 tiles lie on either side
 of a spine that runs west to east. With channels c of at most 12 um, spine
@@ -658,7 +693,7 @@ layers, so the channels are 8.100 um and the die is 651.996 um wide. The
 spine takes the larger of what its own cells need at 58% (23.1 um over the
 die's width) and what the SRAMs need with their halos and row strips
 (42 + 2 x 2 + 2 x 4 = 54 um), and a band of 8 rows along each tile row, so
-it is 58.32 um high and the die is 651.996 by 157.680 um, 4.13 to 1. The
+it is 58.32 um high and the die is 651.996 by 155.520 um, 4.19 to 1. The
 north row is placed R0 with its pins facing down, the south row MX with its
 pins facing up, and the channels between tiles hold no cells.
 
@@ -699,6 +734,16 @@ with ``clk`` at the middle. Both sides of the tile boundary are registered.
 A path across it gets 55% of the period on the spine side (the broadcast
 wire, or the level-1 compare) and 35% in the tile, and 10% (89 ps) is kept
 for skew and OCV between the levels.
+
+The broadcast also has a hold budget. The top must deliver every ``bc_*``
+and ``tile_index`` bit to the tile's pin no earlier than 25 ps after the
+clock reaches the tile's reference register (the one nearest its mean
+arrival), at every corner and in both modes. The tile's constraints take
+this as the minimum input delay of those ports, so the tile pads none of
+them. It comes from the least delivery measured in flat timing of release
+1.2's layout, 37.6 ps at FF and 71.2 ps at SS, less 12.6 ps, and the flat
+timing check reports the delivery at every tile input and fails below it.
+The scan inputs keep a minimum of 0.
 
 Power grid
 ----------
