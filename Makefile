@@ -36,7 +36,7 @@ DESIGN_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 export ASYNC_INPUTS = $(shell jq -r '[.reset] + (.more_resets // []) | .[] | select(.sync == false) | .port' $(DESIGN_JSON))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
 SETTINGS := flow/asap7.mk flow/$(LEVEL)/settings.mk tools/tools.mk
-LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl $(LAYOUT_FILES)
+LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl flow/scripts/port_buffers.tcl $(LAYOUT_FILES)
 STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:

@@ -16,6 +16,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(GRT_HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) {*}[run_hook hold_options]
+source flow/scripts/port_buffers.tcl
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/$stage.congestion.rpt
