@@ -378,8 +378,8 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        and fails below the budget.
      - Seen to fail on make-signoff-3 with a budget of 200 ps (every
        session) and on the rebuilt top with 40 ps (top-route-7) and 50 ps
-       (top-route-8, 14 pins at FF); passes at 25 ps on both, least 42.8 ps
-       at FF on top-route-8. Closed.
+       (top-route-8, 12 pins at FF in both modes); passes at 25 ps on both,
+       least 42.4 ps at FF and 76.1 ps at SS on top-route-8. Closed.
    * - R25
      - A hold margin that does not cover the stage's optimistic tail leaves
        endpoints that the stage reads as met and sign-off as missed.
@@ -409,13 +409,12 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
      - medium
      - The shared changes were built into the top on release 1.2's tile and
        compared stage by stage with make-signoff-3.
-     - At commit 1d622bb, after the moves of the scan reorder, the ECO stage
-       and the scan-links report to the shared scripts and the tile's cts
-       and floorplan changes: all 14 DEFs, the 3 netlists and 3 SPEFs equal
-       make-signoff-3's (``cmp``), and the GDS has the same digest
-       (``flow/gds_digest.py``). The later shared changes (the pin edge
-       branch of the tile's floorplan script, the tile-utilization step
-       before the top's floorplan, ``PIN_EDGE`` reset for every level) were
-       not compared so. Closed in part.
+     - At commit 1d622bb (the moves of the scan reorder, the ECO stage and
+       the scan-links report to the shared scripts, the tile's tree and
+       floorplan changes) and again at 165e016 with the top's own settings
+       of release 1.2 (margins 4, 5 and 2 ps, no chain lead; the pin edge,
+       the port buffers and the tile-utilization step added): all 14 DEFs,
+       the 3 netlists and 3 SPEFs equal make-signoff-3's (``cmp``), and the
+       GDS has the same digest (``flow/gds_digest.py``). Closed.
 
-Twenty-four rows are closed, and R18, R25 and R27 are closed in part.
+Twenty-five rows are closed, and R18 and R25 are closed in part.
