@@ -20,6 +20,8 @@ export SCAN_STITCH_ORDER = location
 export AIM_CROSSTALK = on
 export HOLD_PADDING = on
 export PIN_EDGE =
+export VT_SHARE_TARGET =
+export VT_RECOVER_MARGIN = 10
 MACRO_VIEWS =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk
@@ -36,7 +38,7 @@ DESIGN_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 export ASYNC_INPUTS = $(shell jq -r '[.reset] + (.more_resets // []) | .[] | select(.sync == false) | .port' $(DESIGN_JSON))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
 SETTINGS := flow/asap7.mk flow/$(LEVEL)/settings.mk tools/tools.mk
-LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl flow/scripts/port_buffers.tcl $(LAYOUT_FILES)
+LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl flow/scripts/port_buffers.tcl flow/scripts/vt_recover.tcl $(LAYOUT_FILES)
 STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:

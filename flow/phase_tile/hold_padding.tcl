@@ -14,6 +14,9 @@ time_with_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {$::env(VT_SHARE_TARGET) ne ""} {
+  source flow/scripts/vt_recover.tcl
+}
 estimate_parasitics -placement
 set before [llength [get_cells -quiet hold*]]
 

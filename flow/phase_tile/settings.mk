@@ -37,6 +37,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.66
 export OR_SEED = 1
 
+# repair: on release 1.2's pin edge and 172 rows, timing-driven placement and repair left 31.6% of the cell area in
+# SLVT (limit 28%) with 51 ps of setup slack at sign-off, so both repairs move the cells with most slack to LVT until
+# SLVT holds 24% or the worst setup slack would fall under 10 ps
+export VT_SHARE_TARGET = 24
+export VT_RECOVER_MARGIN = 10
+
 # scan, stitched by clock branch (each stage's gate and the ungated branch), then by place within a branch
 export SCAN_CHAINS = 4
 export SCAN_STITCH_ORDER = gate

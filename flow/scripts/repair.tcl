@@ -11,6 +11,10 @@ repair_design
 # setup with ideal clocks, ahead of the tree
 estimate_parasitics -placement
 repair_timing -setup
+# a level may move cells with slack to spare off the fastest threshold
+if {$::env(VT_SHARE_TARGET) ne ""} {
+  source flow/scripts/vt_recover.tcl
+}
 
 detailed_placement
 check_placement
