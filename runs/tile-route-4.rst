@@ -1,9 +1,10 @@
 tile-route-4: release 1.2's pin edge kept
 =========================================
 
-``phase_tile`` of commit dcb09ae, the tile of release 1.3. It is
-tile-route-3 with the pin edge of release 1.2 kept pin for pin. The layout
-picture is tile-route-4.png.
+``phase_tile`` of commit dcb09ae. It is tile-route-3 with the pin edge of
+release 1.2 kept pin for pin. Its SLVT share missed the limit, which
+tile-route-5, the tile of release 1.3, mends. The layout picture is
+tile-route-4.png.
 
 .. image:: tile-route-4.png
    :width: 560
@@ -73,7 +74,19 @@ Results
 
 Scan links at the ECO stage: 1,421 within a leaf, 68 across leaves of one
 branch, 46 across branches (5 padded) and 4 from ``scan_in`` (8 buffers).
-The released tile's own area (1,939.0 um2) would round to 173 rows; the
-outline stays at 172, within the utilization check (dingo-cpr
-specification, Floorplan). The whole sign-off of this tile is
-make-signoff-4's.
+Its own area (1,939.0 um2) would round to 173 rows; the outline stays at
+172, within the utilization check.
+
+A clean-clone sign-off of this tile (commit cc4464b) gave SIGNOFF PASS
+with setup +51.4 ps at SS, hold +4.9 ps at FF, an IR drop of 0.36% and
+12.08 mW on the workload, 0.03 mW below make-signoff-3's; tile-route-3 had
+11.83 mW. The combinational power, which the placement sets, is back near
+make-signoff-3's (6.68 against 6.71 mW; 6.33 in tile-route-3), so most of
+tile-route-3's saving came with its other pin order rather than with the
+buffers. The own check of the SLVT share failed on this tile: 31.6% of
+the cell area against at most 28% (23.0% in tile-route-2). The
+timing-driven placement had already left 31.2% in SLVT, against 25.9% on
+make-signoff-3's tile, with +50 ps of setup slack at the slow corner, and
+the repair's own power recovery (``repair_timing -recover_power``) moved
+no cell. CI's floorplan check failed on the same share at the placed
+stage (32.4%). tile-route-5 moves the cells with most slack back to LVT.

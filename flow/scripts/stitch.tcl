@@ -165,7 +165,8 @@ proc data_loads {net depth} {
 array set follower {}
 foreach name $::env(ASYNC_INPUTS) {
   foreach first [data_loads [[$block findBTerm $name] getNet] 8] {
-    set second [lindex [data_loads [[$first findITerm QN] getNet] 4] 0]
+    # timing-driven placement may rebuffer the path between the stages, so up to eight cells are passed
+    set second [lindex [data_loads [[$first findITerm QN] getNet] 8] 0]
     if {$second eq ""} {
       error "scan stitch: no second stage behind [$first getName]"
     }
