@@ -2,10 +2,10 @@ top-route-8: the top of release 1.3
 ===================================
 
 ``dingo_cpr`` of commit 165e016 (flow of cc4464b), built around the tile
-of tile-route-4 and routed to GDS, the layout that make-signoff-4 signs
-off. Against top-route-7 it carries the tile with release 1.2's pin edge,
-and it restores the port buffer of ``rst_n``. The layout picture is
-top-route-8.png.
+of tile-route-4 and routed to GDS. Against top-route-7 it carries the tile
+with release 1.2's pin edge, and it restores the port buffer of ``rst_n``.
+top-route-9, on the tile of tile-route-5, is the top of release 1.3. The
+layout picture is top-route-8.png.
 
 .. image:: top-route-8.png
    :width: 640
@@ -101,5 +101,4 @@ the ``core_clk`` registers by the flow's report.
 
 With the budget set to 50 ps (``BROADCAST_HOLD_CHECK=50``), flat timing
 fails at FF in both modes on 7 ``bc_i`` and 5 ``bc_q`` pins, as it
-should, and passes at 25 ps. No hold buffer feeds a tile pin. The whole
-sign-off and the own checks of this layout are make-signoff-4's.
+should, and passes at 25 ps. No hold buffer feeds a tile pin.
