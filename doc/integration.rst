@@ -18,8 +18,8 @@ and the top's latest cases, and gives the same layouts and figures. Release
 1.2 is declared on make-signoff-3, the same sign-off from a clean checkout
 of commit 2e4b2c3, which builds the top of top-route-5 around the unchanged
 tile. Release 1.3 is declared on make-signoff-4, from a clean checkout of
-commit dcb09ae, which builds the tile of tile-route-4 (its hold buffers
-recovered and its outline four rows lower) and the top of top-route-8
+commit b1b73cd, which builds the tile of tile-route-5 (its hold buffers
+recovered and its outline four rows lower) and the top of top-route-9
 around it.
 
 Outline and pins
@@ -36,7 +36,7 @@ high.
      - run
    * - tile, width by height
      - 74.412 by 48.600 um
-     - tile-route-4
+     - tile-route-5
    * - tile pitch, channel between tiles
      - 82.512 um, 8.100 um
      - top-route-8
@@ -52,7 +52,7 @@ high.
 
 Tiles 0 to 7 stand in the north row (R0, pins facing the spine) and tiles 8
 to 15 in the south row (MX), tile k above tile k + 8. The SRAMs stand in a
-row at y = 56.784 um, from x = 25.056 to 151.936 um (top-route-8).
+row at y = 56.784 um, from x = 25.056 to 151.936 um (top-route-9).
 
 Every signal pin lies on the die boundary. No pin is on the south edge.
 
@@ -68,12 +68,12 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - 131
      - west
      - M4
-     - y = 73.548 to 98.124
+     - y = 73.644 to 100.812
    * - ``dm_*``
      - 100
      - east
      - M4
-     - y = 65.292 to 93.324
+     - y = 58.188 to 87.180
    * - ``clk``, ``rst_n``
      - 2
      - north
@@ -83,30 +83,30 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - 2
      - north
      - M7
-     - x = 160.656 and 163.344
+     - x = 157.968 and 78.224
    * - other ``axi_*``
      - 98
      - north
      - M7
-     - x = 156.944 to 577.040
+     - x = 78.480 to 577.040
    * - ``scan_en``, ``scan_in``
      - 17
      - north
      - M7
-     - x = 74.512 to 296.720, ``scan_en`` at 243.856, ``scan_in[0]`` at
-       296.720
+     - x = 74.512 to 247.440, ``scan_en`` at 239.632, ``scan_in[0]`` at
+       165.200
    * - ``scan_out``
      - 16
      - north
      - M7
-     - x = 46.992 to 646.864
+     - x = 52.496 to 648.336
 
-The places are those of the routed top (DEF of top-route-8). The scan
+The places are those of the routed top (DEF of top-route-9). The scan
 stitch places ``scan_in[0]`` and the ``scan_out`` pins at the ends of their
 chains, so these pins move whenever the chains are stitched again. The pin
 placer puts the other pins within their stretch of edge, so they move with
-the die's height: against top-route-5 (157.680 um high) the side pins and
-the AXI pins moved.
+the die's height and the placement: against top-route-5 (157.680 um
+high) the side pins and ``axi_clk`` moved.
 The hand-off abstract is written from the same database. Side pins lie within
 the stretch of their edge that faces the spine. M7 carries the north pins
 because it is the only vertical layer free over the tiles, whose abstract
@@ -427,14 +427,17 @@ chains. After the clock tree each chain is reordered so that neighbouring
 registers share a leaf of the tree, with its members, its first and last
 units and the synchronizer pairs kept. A synchronizer is stitched from its
 first stage into its second. Of the 8,382 scan links into the top's
-registers, 7,600 stay within one leaf, 438 cross leaves behind one gate,
-343 cross gates, none crosses between the clocks, and one comes from
-``scan_in[0]`` (top-route-5). The tile's chains are stitched by place alone.
+registers, 7,533 stay within one leaf, 479 cross leaves behind one gate,
+369 cross gates, none crosses between the clocks, and one comes from
+``scan_in[0]`` (top-route-9). The tile's four chains are stitched and
+reordered the same way: of its 1,539 links, 1,415 stay within one leaf, 75
+cross leaves of one branch, 45 cross branches and 4 come from the scan
+inputs (tile-route-5).
 
-The lengths are those of the stitch of top-route-5 with the tile chains of
-tile-signoff-2 (385, 385, 385 and 384 flops), 33,006 flops in all. The scan
+The lengths are those of the stitch of top-route-9 with the tile chains of
+tile-route-5 (385, 385, 385 and 384 flops), 33,006 flops in all. The scan
 shift check shifts through every chain of the routed netlist and passes,
-with all 33,006 flops on working chains (make-signoff-3). Chains 1, 2, 3
+with all 33,006 flops on working chains (make-signoff-4). Chains 1, 2, 3
 and 10 have odd lengths and invert, as the check expects.
 
 In shift mode ``scan_en`` is 1 and both ``clk`` and ``axi_clk`` carry the
@@ -612,33 +615,39 @@ one test phase on all eight symbols of every word.
      - value
      - run
    * - die
-     - 74.412 by 49.680 um (3,696.8 um2)
-     - tile-signoff-2
+     - 74.412 by 48.600 um (3,616.4 um2)
+     - tile-route-4
    * - core
-     - 72.252 by 47.520 um, 1,338 sites by 176 rows, 1.08 um margin
-     - tile-signoff-2
+     - 72.252 by 46.440 um, 1,338 sites by 172 rows, 1.08 um margin
+     - tile-route-5
    * - cells, area, utilization
-     - 15,035 cells, 1,989.4 um2, 57.9% of the core (58.4% with taps)
-     - tile-signoff-2
+     - 14,318 cells, 1,931.3 um2, 57.6% of the core (58.0% with taps)
+     - make-signoff-4
+   * - hold buffers
+     - 14 (8 on ``scan_in``, 6 on scan links)
+     - tile-route-5
    * - setup at SS, hold at FF
-     - +26.4 ps, +7.3 ps
-     - tile-signoff-2
+     - +47.6 ps, +3.6 ps
+     - make-signoff-4
    * - insertion delay, mean at the registers
-     - 163.7 ps slow, 119.5 ps typical, 94.4 ps fast
-     - tile-signoff-2
+     - 151.8 ps slow, 110.9 ps typical, 87.7 ps fast
+     - make-signoff-4
    * - clock skew, skew at the port registers
-     - 7.5 ps, 4.2 ps
-     - tile-signoff-2
+     - 8.2 ps, 4.8 ps
+     - make-signoff-4
    * - static IR drop, power on the workload
-     - 0.45% (VSS), 12.11 mW
-     - release-1.1
+     - 0.35%, 11.88 mW
+     - make-signoff-4
    * - sign-off
-     - SIGNOFF PASS, and at the release bars
-     - release-1.1
+     - SIGNOFF PASS
+     - make-signoff-4
 
-All 410 signal pins lie on the bottom edge on M5, from x = 0.624 to 73.152
+All 410 signal pins lie on the bottom edge on M5, from x = 0.780 to 73.164
 um in the frame of the tile, with ``clk`` at x = 37.212 um, the middle of
-the edge (abstract of tile-signoff-2). The supply pins are M6 straps that
+the edge. The tile keeps release 1.2's pin edge pin for pin; only its scan
+ports moved, to the ends of their chains (``scan_in[0:3]`` at x = 16.716,
+30.828, 35.484 and 9.468 um, ``scan_out[0:3]`` at 27.804, 35.004, 9.564 and
+21.996 um, abstract of tile-route-5). The supply pins are M6 straps that
 run east to west across the tile every 5.4 um. The abstract blocks M1 to M6
 over the whole tile, so a level above may route over it only on M7 and
 higher.
@@ -648,6 +657,11 @@ boundary gets 55% of the period outside the tile (the broadcast wire, or the
 level-1 compare), 35% inside, and 10% (89 ps) for skew and OCV between the
 levels. The tile's constraints therefore give the ``bc_*`` and
 ``tile_index`` inputs and the ``tr_*`` outputs an external delay of 65% of
-the period. The timing views at each corner carry the tile's insertion
+the period. For hold, the level above must deliver every ``bc_*`` and
+``tile_index`` bit at least 25 ps after the clock reaches the tile's
+reference register (the one nearest its mean arrival), at every corner and
+in both modes, and the tile's constraints take that as the minimum input
+delay, so the tile does not pad these inputs. The scan inputs keep a
+minimum of 0. The timing views at each corner carry the tile's insertion
 delay, and the level above must reach the tile's ``clk`` pin earlier by that
 delay.

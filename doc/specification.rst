@@ -630,17 +630,17 @@ hold.
    :header-rows: 1
 
    * - scan links
-     - tile (tile-route-4)
-     - top's registers (top-route-8)
+     - tile (tile-route-5)
+     - top's registers (top-route-9)
    * - within one leaf
-     - 1,421
-     - 7,602
+     - 1,415
+     - 7,533
    * - across leaves of one branch
-     - 68
-     - 456
+     - 75
+     - 479
    * - across branches of one clock
-     - 46
-     - 323
+     - 45
+     - 369
    * - between the clocks
      - 0
      - 0
@@ -672,11 +672,9 @@ so with a row of area a and taps t a row, (A + R t) / (R a) = 0.58 gives
 R = A / (0.58 a - t). With A = 1,927.2 um2, t = 15.1 um2 / 172 rows and a =
 19.508 um2 (tile-route-2), R = 171.7, so 172 rows. The tile core is 72.252
 by 46.440 um and its die 74.412 by 48.600 um (3,616.4 um2; the limit is
-3,700 um2). The released tile (tile-route-4) fills it to 58.24% with cells
-and taps (1,939.0 and 15.1 um2). Its own area would give 172.7 rows and
-round to 173 (57.90%). The rows were left at 172, within the check's 57.5
-to 58.5%, since each outline moves the routed area by some 10 um2 across
-that rounding point. Until release 1.2 the tile had 176 rows, aimed with
+3,700 um2). The released tile (tile-route-5) fills it to 58.01% with cells
+and taps (1,931.3 and 15.1 um2), and its own area gives 172.0 rows, so
+the outline holds. Until release 1.2 the tile had 176 rows, aimed with
 the cells alone.
 
 The tile keeps release 1.2's pin edge pin for pin, in order, place and
@@ -796,27 +794,31 @@ Clock tree
 The tile has its own tree, built by the tree builder from ``clk`` at the
 middle of the pin edge, with buffers of x4 to x12 drive in LVT, clusters of
 at most 24 registers within 20 um, a skew bound of 20 ps and a slew bound of
-45 ps. Routed, its registers see the clock a mean 163.7 ps (SS), 119.5 ps
-(TT) and 94.4 ps (FF) after the pin, with 7.5 ps of skew (tile-signoff-2).
+45 ps. Routed, its registers see the clock a mean 151.8 ps (SS), 110.9 ps
+(TT) and 87.7 ps (FF) after the pin, with 8.2 ps of skew (tile-route-5, in
+make-signoff-4). Its hold repair times paths without the crosstalk terms,
+aims at 3.5 ps after the tree and pads no endpoint that meets it, and an
+ECO stage mends hold below 2 ps on the routed layout's extraction, which
+leaves 14 hold buffers in the tile (702 until release 1.2).
 
 The top's tree is built the same way, from ``clk`` at the middle of the
 north edge. The tiles' clock pins are sinks whose timing views carry the
 tile's insertion delay, so the tree builder reaches them earlier by that
 delay and balances the tiles' registers against the top's. The ``clk`` tree
-has 896 buffers in 12 levels for 8,038 sinks, and a mean insertion delay of
-380 ps (SS), 283 ps (TT) and 228 ps (FF) to the top's registers. The
-``axi_clk`` tree (36 buffers, 5 levels, 364 sinks) is delayed at its root by
+has 1,026 buffers in 13 levels for 8,038 sinks, and a mean insertion delay
+of 371 ps (SS), 274 ps (TT) and 218 ps (FF) to the top's registers. The
+``axi_clk`` tree (44 buffers, 6 levels, 364 sinks) is delayed at its root by
 a chain of ``BUFx2`` cells, added one at a time until, on the early
-arrivals of the fast corner, the ``axi_clk`` registers launch no earlier
-than the core registers that they feed. Hold of those paths is tightest
-there, and setup at the slow corner has room. The chain has 14 buffers,
-which leave the ``axi_clk`` registers 4.9 ps after the core registers that
-they feed at the fast corner, and 33.3 ps after the core registers that
-exchange data with them on the late arrivals of the slow corner. The top's
-hold repair times paths without the crosstalk terms and aims at 4 ps after
-the tree and 5 ps at global routing, and an ECO stage mends hold below 2 ps
-on the routed layout's extraction, which leaves 590 hold buffers. These
-figures are from layout run top-route-5.
+arrivals of the fast corner, the ``axi_clk`` registers launch at least the
+hold margin (5.5 ps) later than the core registers that they feed. Hold of
+those paths is tightest there, and setup at the slow corner has room. The
+chain has 13 buffers, which leave the ``axi_clk`` registers 11.6 ps after
+the core registers that they feed at the fast corner, and 39.6 ps after
+the core registers that exchange data with them on the late arrivals of
+the slow corner. The top's hold repair times paths without the crosstalk
+terms and aims at 5.5 ps after the tree and at global routing, and an ECO
+stage mends hold below 5 ps on the routed layout's extraction, which
+leaves 480 hold buffers. These figures are from layout run top-route-9.
 
 The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
