@@ -286,5 +286,93 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-3
      - release-1.2.rst
+   * - tile-route-2
+     - bf8e77b
+     - phase_tile
+     - whole sign-off; broadcast hold budget 25 ps, margins from the tile's correlation (2 ps, ECO 1 ps), scan by branch and leaf, 172 rows; 16 hold buffers
+     - +49.9 (sign-off)
+     - 0
+     - +2.5 (sign-off)
+     - 0
+     - 0
+     - 1,927.2
+     - tile-route-2.rst
+   * - top-route-6
+     - c2651b1
+     - dingo_cpr
+     - GDS on tile-route-2; margins 5.5 ps and ECO 4 ps; the axi_clk chain's lead; 642 hold buffers (844 without the lead); runs of slack, clocks, electrical and routing pass
+     - +44.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - not counted
+     - 0
+     - 7,560.4
+     - top-route-7.rst
+   * - tile-route-3
+     - 832b29b
+     - phase_tile
+     - whole sign-off; margins 3.5 ps and ECO 2 ps to cover both measured layouts; 17 hold buffers
+     - +49.9 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 1,927.3
+     - tile-route-3.rst
+   * - top-route-7
+     - 832b29b
+     - dingo_cpr
+     - GDS on tile-route-3; ECO margin 5 ps; 566 hold buffers; runs of slack, clocks, electrical and routing pass
+     - +64.5 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - not counted
+     - 0
+     - 7,431.6
+     - top-route-7.rst
+   * - tile-route-4
+     - dcb09ae
+     - phase_tile
+     - release 1.2's pin edge kept; whole sign-off from a clean clone passes; SLVT 31.6%, over the limit
+     - +51.4 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 1,939.0
+     - tile-route-4.rst
+   * - top-route-8
+     - 165e016
+     - dingo_cpr
+     - GDS on tile-route-4; rst_n's port buffer restored after the electrical check failed on its first build; stage-by-stage comparison of the shared changes with make-signoff-3
+     - +60.0 (sign-off, first build)
+     - 0
+     - +3.8 (sign-off, first build)
+     - not counted
+     - 0
+     - 7,387.1
+     - top-route-8.rst
+   * - tile-route-5
+     - 088ae42
+     - phase_tile
+     - SLVT cells with spare slack moved to LVT (1,400); SLVT 23.2%; 14 hold buffers; the tile of release 1.3
+     - +21.7 (flow)
+     - 0
+     - +4.4 (flow)
+     - 0
+     - 0
+     - 1,931.3
+     - tile-route-5.rst
+   * - top-route-9
+     - b1b73cd
+     - dingo_cpr
+     - GDS on tile-route-5; the synchronizer stitch looks through eight cells; 480 hold buffers; the top of release 1.3
+     - +11.9 (flow)
+     - 0
+     - +5.1 (flow)
+     - 16 tracks on 16 edges
+     - 0
+     - 7,491.7
+     - top-route-9.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
