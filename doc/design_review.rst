@@ -378,8 +378,9 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        and fails below the budget.
      - Seen to fail on make-signoff-3 with a budget of 200 ps (every
        session) and on the rebuilt top with 40 ps (top-route-7) and 50 ps
-       (top-route-8, 12 pins at FF in both modes); passes at 25 ps on both,
-       least 42.4 ps at FF and 76.1 ps at SS on top-route-8. Closed.
+       (top-route-8, 12 pins, and top-route-9, 7 pins, at FF in both modes);
+       passes at 25 ps on each, least 46.4 ps at FF and 82.9 ps at SS on
+       top-route-9, the released top. Closed.
    * - R25
      - A hold margin that does not cover the stage's optimistic tail leaves
        endpoints that the stage reads as met and sign-off as missed.
@@ -402,7 +403,8 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        row count. The top reads the tile's views only after ``make
        tile-utilization`` passes on the routed tile.
      - ``make tile-utilization`` before every top floorplan: 57.89% on
-       tile-route-2 and tile-route-3, 58.24% on tile-route-4. Closed.
+       tile-route-2 and tile-route-3, 58.24% on tile-route-4, 58.01% on
+       tile-route-5, the released tile. Closed.
    * - R27
      - A change to a shared script or Makefile default moves release 1.2's
        top.
@@ -411,9 +413,10 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        compared stage by stage with make-signoff-3.
      - At commit 1d622bb (the moves of the scan reorder, the ECO stage and
        the scan-links report to the shared scripts, the tile's tree and
-       floorplan changes) and again at 165e016 with the top's own settings
-       of release 1.2 (margins 4, 5 and 2 ps, no chain lead; the pin edge,
-       the port buffers and the tile-utilization step added): all 14 DEFs,
+       floorplan changes) and again at 165e016 and b1b73cd with the top's
+       own settings of release 1.2 (margins 4, 5 and 2 ps, no chain lead;
+       the pin edge, the port buffers, the tile-utilization step, the
+       threshold recovery and the synchronizer stitch added): all 14 DEFs,
        the 3 netlists and 3 SPEFs equal make-signoff-3's (``cmp``), and the
        GDS has the same digest (``flow/gds_digest.py``). Closed.
 

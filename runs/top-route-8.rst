@@ -37,10 +37,12 @@ Shared changes against release 1.2
 The changes of this release in shared scripts and Makefile defaults (the
 moves of the scan reorder, the ECO stage and the scan-links report, the
 tile's tree and floorplan scripts, the port buffers, ``PIN_EDGE`` and the
-tile-utilization step) were built into the top on release 1.2's tile, with
+tile-utilization step; at b1b73cd also the threshold recovery and the
+synchronizer stitch of top-route-9) were built into the top on release
+1.2's tile, at 165e016 and again at b1b73cd, with
 the top's own settings of release 1.2 (margins 4, 5 and 2 ps, no chain
-lead), and compared stage by stage with make-signoff-3: every one of the
-14 DEFs, the 3 netlists and the 3 SPEFs equals make-signoff-3's (``cmp``),
+lead), and compared stage by stage with make-signoff-3: at both commits every one
+of the 14 DEFs, the 3 netlists and the 3 SPEFs equals make-signoff-3's (``cmp``),
 and the GDS has the same digest (2cd180ac48bfe05b, ``flow/gds_digest.py``).
 The ports lose no buffer there. With the top's own settings of this
 release the same build differs from ``4_1_cts`` on, where the ``axi_clk``
