@@ -152,26 +152,25 @@ the block at least as densely.
      - run
    * - inside a tile
      - 0.8%
-     - 0.45% (3.15 mV on ``VSS``, 0.40% on ``VDD``)
-     - release-1.1
+     - 0.35% (2.46 mV on ``VSS``, 0.33% on ``VDD``)
+     - make-signoff-4
    * - bumps to the tiles' pins
      - 2.2%
-     - 1.69% (11.8 mV) on ``VDD``, 1.78% (12.4 mV) on ``VSS``
-     - make-signoff-3
+     - 1.64% (11.5 mV) on ``VDD``, 1.71% (12.0 mV) on ``VSS``
+     - make-signoff-4
    * - power on the workload
      -
-     - 12.11 mW for each tile, 249.8 mW for the block with its tiles
-     - release-1.1, make-signoff-3
+     - 11.88 mW for each tile, 247.9 mW for the block with its tiles
+     - make-signoff-4
 
 Power is taken at the typical corner on each level's workload run, with
 the activity of a run without cell delays, so glitch power is left out. The
 tile's run (``test=workload`` of its own bench) sends a word in every
 cycle, 16-QAM bursts with their QPSK preambles, and each copy at the top
-counts with it. The block's 249.8 mW includes the tiles' 193.8 mW and the
-SRAMs. With the top's bench in place of the tile's own, release-1.0 read
+counts with it. The block's 247.9 mW includes the tiles' 190.0 mW and the
+SRAMs. Release 1.2 read 12.11 and 249.8 mW. With the top's bench in place of the tile's own, release-1.0 read
 10.65 mW a tile and 234.5 mW in all. The top's drop is that of the whole
-sign-off run, fed at the bump array, and its worst points are the centres
-of ``g_tile[1]`` on ``VDD`` and ``g_tile[8]`` on ``VSS``.
+sign-off run, fed at the bump array.
 
 On the grid of release 1.1, with M8 every 10.8 um over the tiles and M9
 straps 3.2 um wide, the drop was 2.12% on ``VDD`` and 2.17% on ``VSS``,
@@ -185,11 +184,10 @@ on which not every pad met a strap of its rail, the drop on ``VDD`` was
 3.93% (top-signoff-1).
 
 The drop in the chip's own grid and bumps is not part of the figures. The
-worst drops of the two levels add up to 2.09% on ``VDD`` (1.69% and 0.40%)
-and 2.23% on ``VSS`` (1.78% and 0.45%), so a chip that holds the whole path
-from its supply to the cells to 3% may use 0.91% (6.4 mV) on ``VDD`` and
-0.77% (5.4 mV) on ``VSS`` up to the M9 straps (make-signoff-3 and
-release-1.1).
+worst drops of the two levels add up to 1.97% on ``VDD`` (1.64% and 0.33%)
+and 2.06% on ``VSS`` (1.71% and 0.35%), so a chip that holds the whole path
+from its supply to the cells to 3% may use 1.03% (7.2 mV) on ``VDD`` and
+0.94% (6.6 mV) on ``VSS`` up to the M9 straps (make-signoff-4).
 
 Clocks
 ------
@@ -218,20 +216,21 @@ at a rising edge of ``clk``. Paths between them are timed as synchronous,
 with no exception, and the constraints take the two pins to rise together
 with a 50% duty cycle. Any offset between the two pins that the chip adds
 comes off the slack of the paths between the register file and the core.
-The tightest of these is a hold path at the fast corner from the register
-file into the parameter latch (``u_parameter_latch.burst_pattern[238]``),
-with +2.3 ps of slack on top of the 8 ps hold uncertainty
-(make-signoff-3). A ``clk`` that reaches the block later than ``axi_clk``
-takes its lag from that margin.
+Timed on the sign-off extraction at the fast corner, hold from the register
+file into the core has +15.2 ps of slack and hold from the core into the
+register file +22.0 ps, on top of the 8 ps hold uncertainty; setup at the
+slow corner has +176.9 and +274.0 ps (``make clock-pairs`` on
+make-signoff-4). A ``clk`` that reaches the block later than ``axi_clk``
+takes its lag from the first margin, and an earlier one from the second.
 
 Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
 ``BUFx2`` cells, added until the ``axi_clk`` registers, on the early
-arrivals of the fast corner, launch no earlier than the core registers
-that they feed, where hold is tightest. The chain has 14 buffers, which
-bring the ``axi_clk`` registers a mean 4.9 ps after those core registers
-at the fast corner, and 33.3 ps after the core registers that exchange
-data with them on the late arrivals of the slow corner, where setup has
-room (top-route-5, after the tree). The chip should therefore deliver the
+arrivals of the fast corner, launch at least the hold margin (5.5 ps)
+later than the core registers that they feed, where hold is tightest. The
+chain has 13 buffers, which bring the ``axi_clk`` registers a mean 11.6 ps
+after those core registers at the fast corner, and 39.6 ps after the core
+registers that exchange data with them on the late arrivals of the slow
+corner, where setup has room (top-route-9, after the tree). The chip should therefore deliver the
 two pins balanced to each other.
 
 The clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates
@@ -245,17 +244,17 @@ on cells and nets at every corner.
      - insertion delay, ``axi_clk`` to the registers
      - run
    * - slow (SS, 0.63 V, 100 C)
-     - 380.0 ps
-     - 408.5 ps
-     - top-route-5
+     - 371.2 ps
+     - 412.5 ps
+     - top-route-9
    * - typical
-     - 282.5 ps
-     - 295.8 ps
-     - top-route-5
+     - 273.5 ps
+     - 299.5 ps
+     - top-route-9
    * - fast
-     - 227.8 ps
-     - 230.0 ps
-     - top-route-5
+     - 218.3 ps
+     - 233.3 ps
+     - top-route-9
 
 The insertion delay is the mean arrival at the registers of the block,
 midway between early and late. The port budgets below count from that
@@ -263,15 +262,15 @@ arrival, so the chip must reach ``clk`` and ``axi_clk`` earlier than its own
 registers that exchange data with the block, by that insertion delay, in the
 way the top reaches its tiles' clock pins. The delay is long for a block of
 this size because the tiles' registers set it. Their clock pins lie up to
-300 um from the root, and inside each tile the clock takes another 163.7 ps
-at the slow corner (tile-signoff-2), so the tree holds the top's registers
-back to meet them. The ``clk`` tree has 896 buffers in 12 levels and the
-``axi_clk`` tree 36 buffers in 5 levels besides its delay chain, and the
-largest clock slew at a register is 36.7 ps over the three corners
-(top-route-5).
+300 um from the root, and inside each tile the clock takes another 151.8 ps
+at the slow corner (make-signoff-4), so the tree holds the top's registers
+back to meet them. The ``clk`` tree has 1,026 buffers in 13 levels and the
+``axi_clk`` tree 44 buffers in 6 levels besides its delay chain, and the
+largest clock slew at a register is 37.8 ps over the three corners by the
+flow's report (top-route-9).
 
-The clock pins are ``clk`` at x = 325.968 um and ``axi_clk`` at x = 158.224
-um, both on the north edge on M7 (top-route-5).
+The clock pins are ``clk`` at x = 325.968 um and ``axi_clk`` at x = 157.968
+um, both on the north edge on M7 (top-route-9).
 
 Resets
 ------
@@ -368,23 +367,31 @@ clock edge reaches the registers of the block.
 
 The AXI ready outputs depend on registers alone, since these budgets leave
 no time for a path from a valid to a ready. The routed top meets the budgets
-with +3.1 ps of setup at the slow corner and +2.7 ps of hold at the fast
-corner, from the flow's own extraction (top-route-5). Sign-off times the same
-layout by the tile's timing views at +48.9 ps of setup at the slow corner
-and +2.3 ps of hold at the fast corner, and flat timing of both levels,
-with every tile's parasitics read by path, at +21.8 ps and +3.6 ps
-(make-signoff-3). The worst flat setup paths lie inside the tiles, and the
-worst flat hold paths run from the AXI write data inputs into the register
-file.
+with +11.9 ps of setup at the slow corner and +5.1 ps of hold at the fast
+corner, from the flow's own extraction (top-route-9). Sign-off times the same
+layout by the tile's timing views at +67.7 ps of setup at the slow corner
+and +4.7 ps of hold at the fast corner, and flat timing of both levels,
+with every tile's parasitics read by path, at +39.7 ps and +4.4 ps
+(make-signoff-4). The worst flat hold paths run from the AXI write data
+inputs into the register file.
+
+The tiles' broadcast inputs carry a hold budget besides the setup split
+above: every ``bc_*`` and ``tile_index`` bit must reach the tile's pin at
+least 25 ps after the clock reaches the tile's reference register. Flat
+timing reports that delivery at every tile input and fails below it; the
+least is 46.4 ps at the fast corner (``g_tile[11].u_tile/bc_phase[3]``)
+and 82.9 ps at the slow one (make-signoff-4). A level that replaces the top
+must deliver the same.
 
 The top's hold repair times paths without the crosstalk terms, which
-sign-off does not count. It aims at 4 ps of hold after the clock tree and
-5 ps at global routing and pads no endpoint that already meets its margin,
-and an ECO stage on the routed layout mends what falls below 2 ps on the
-flow's own extraction. Each margin covers the most optimistic endpoint of
-its estimate against the sign-off extraction (top-route-3), so hold at the
-fast corner ends close to its limit. The top has 590 hold buffers, against
-10,853 in top-route-2 (top-route-5).
+sign-off does not count. It aims at 5.5 ps of hold after the clock tree
+and at global routing and pads no endpoint that already meets its margin,
+and an ECO stage on the routed layout mends what falls below 5 ps on the
+flow's own extraction. The margins cover the most optimistic 1% of the
+estimates and the most optimistic routed endpoint against the sign-off
+extraction, measured on earlier layouts (runs/hold-buffers.rst). The top
+has 480 hold buffers and each tile 14, against 590 and 702 in release 1.2
+(top-route-9, tile-route-5).
 
 Scan
 ----
@@ -466,9 +473,9 @@ Hand-off views
 ``make LEVEL=dingo_cpr handoff`` collects the views for integration from the
 final database into build/dingo_cpr/handoff, and ``LEVEL=phase_tile`` does
 the same for the tile in build/phase_tile/handoff. The whole sign-off
-(``make signoff``) builds them as its last step, and make-signoff-3 wrote
-those of top-route-5 and of the tile. The views are built products and are
-not kept in the repository. The block's GDS is 150 MB.
+(``make signoff``) builds them as its last step, and make-signoff-4 wrote
+those of top-route-9 and of the tile. The views are built products and are
+not kept in the repository. The block's GDS is 149 MB.
 
 .. list-table::
    :header-rows: 1
@@ -520,57 +527,57 @@ Sign-off state
      - ``make latency`` at b5927e9
      - met
    * - tile sign-off
-     - SIGNOFF PASS, setup +26.4 ps at SS, hold +7.3 ps at FF; SIGNOFF PASS
+     - SIGNOFF PASS, setup +47.6 ps at SS, hold +3.6 ps at FF; SIGNOFF PASS
        at the release bars on the tile's own bench
-     - make-signoff-3 (tile-signoff-2, make-signoff-1, make-signoff-2 and
-       release-1.1 before it)
+     - make-signoff-4 (make-signoff-1 to make-signoff-3 before it)
      - signed off
    * - top setup at SS and hold at FF, flow's own extraction
-     - +3.1 ps and +2.7 ps, 0 router violations
-     - top-route-5
+     - +11.9 ps and +5.1 ps, 0 router violations
+     - top-route-9
      - met
    * - top setup at SS and hold at FF, sign-off by the tile's views
-     - +48.9 ps and +2.3 ps in ``func``, +770.5 ps and +2.3 ps in ``shift``
-     - make-signoff-3
+     - +67.7 ps and +4.7 ps in ``func``, +728.3 ps and +4.7 ps in ``shift``
+     - make-signoff-4
      - met
    * - flat timing of the top with the tiles, SS and FF, both modes
-     - +21.8 ps of setup at SS, +3.6 ps of hold at FF
-     - make-signoff-3
+     - +39.7 ps of setup at SS, +4.4 ps of hold at FF; broadcast delivered
+       at least 46.4 ps after the tiles' reference clock (budget 25 ps)
+     - make-signoff-4
      - met
    * - clock skew across the tile boundary (target 40 ps, limit 100 ps)
-     - 14.2, 18.0 and 22.1 ps at SS, TT and FF, and 17.8, 21.1 and
-       26.0 ps over every ``core_clk`` sink of both levels
-     - make-signoff-3
+     - 24.0, 21.9 and 20.3 ps at SS, TT and FF, and 28.0, 23.7 and
+       22.2 ps over every ``core_clk`` sink of both levels
+     - make-signoff-4
      - met
    * - static IR drop of the top with the bump array (limit 2.2%)
-     - 1.69% (11.8 mV) on ``VDD``, 1.78% (12.4 mV) on ``VSS``
-     - make-signoff-3
+     - 1.64% (11.5 mV) on ``VDD``, 1.71% (12.0 mV) on ``VSS``
+     - make-signoff-4
      - met
    * - DRC and LVS of the top
      - 0 DRC violations on 212 of 1,056 windows, no short, no open net
-     - make-signoff-3
+     - make-signoff-4
      - met
    * - gate-level runs and crossings of the top
      - 24 of 24 gate-level items, crossings 3 of 3 items
-     - make-signoff-3
+     - make-signoff-4
      - met
    * - scan shift through every chain
      - 16 chains, 33,006 of 33,006 flops
-     - make-signoff-3
+     - make-signoff-4
      - met
    * - four-state run through reset and one burst
      - 24 burst words of 24 on ``dm_*`` without X or Z
-     - make-signoff-3
+     - make-signoff-4
      - met
    * - mutants caught by the top's testbench
      - 25 of 30, 26 needed (85% at a release); the five survivors are
        proved equivalent by the own checks ``survivor-proof`` and
        ``survivor-proofs``, 25 of 25 with them set aside
-     - make-signoff-3, survivor-proofs
+     - make-signoff-4, survivor-proofs
      - open, on the pending list
 
-The whole sign-off of make-signoff-3, like those of make-signoff-1 and
-make-signoff-2, gives the top SIGNOFF OPEN: 28 checks pass, and the only
+The whole sign-off of make-signoff-4, like those of make-signoff-1 to
+make-signoff-3, gives the top SIGNOFF OPEN: 28 checks pass, and the only
 open one is the mutant score of the top's testbench, 25 of 30, with the
 same five survivors. The sign-off command's own proof of each survivor
 stops undecided at its CPU limit. The project's own checks prove all five
@@ -579,7 +586,7 @@ values of the saturation stage, survivors 15, 16, 17 and 24 by unbounded
 proofs of the blocks that hold them, under the specification's rules for
 ``scan_en``, the core reset's length and the buffer's word counter), so no
 input that the specification allows tells them from the design (run
-survivor-proofs, and again in make-signoff-3). The command counts them as
+survivor-proofs, and again in make-signoff-3 and make-signoff-4). The command counts them as
 survivors all the same, and its release run of the top failed on the
 mutation bar in make-signoff-2. The block is therefore not signed off. The checks
 ``frozen``, ``antenna``, ``rebuilt``, ``faults`` and ``record`` had nothing
@@ -595,9 +602,9 @@ netlists together. The crossings check searches ``func`` alone, because
 ASAP7 has no LVS deck, so sign-off traces the metal and vias to the cells'
 pins and extracts no device, and it traces the tile to its pins without
 checking inside it. The design rule deck ran 258 rules on a sample of 212 of
-the die's 1,056 windows. Its 118,370 markers all fall in 14 rules that the
+the die's 1,056 windows. Its 120,777 markers all fall in 15 rules that the
 kit's stock blocks break too, which sign-off does not judge
-(make-signoff-3). The first sign-off run, top-signoff-1 on the first layout
+(make-signoff-4). The first sign-off run, top-signoff-1 on the first layout
 of top-route-1, passed the gate-level runs and had five failures, whose
 causes were fixed before top-route-2. It was stopped in the design rule
 check and recorded nothing.

@@ -783,10 +783,15 @@ spine's M7 straps into signal tracks.
      - 1.69%
      - 1.78%
      - make-signoff-3
+   * - the same, tiles of 172 rows (die 155.520 um high)
+     - 1.64%
+     - 1.71%
+     - make-signoff-4
 
 The first drop is from a run of the power and IR checks alone on an
-earlier layout. The others are from the whole sign-off run, with each tile
-at the 12.11 mW of its own workload.
+earlier layout. The others are from the whole sign-off runs, with each tile
+at the power of its own workload (12.11 mW until release 1.2, 11.88 mW in
+make-signoff-4).
 
 Clock tree
 ----------
@@ -824,10 +829,8 @@ The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
 hierarchy. The own skew check times both levels flat on extracted
 parasitics: over every ``core_clk`` sink of both levels the arrivals spread
-by 17.8 ps (SS), 21.1 ps (TT) and 26.0 ps (FF), and across the tile
-boundary by 14.2, 18.0 and 22.1 ps. The ``axi_clk`` registers spread by 3.0
-to 3.4 ps. They lie inside the ``core_clk`` window at the fast corner and
-after its latest sink by 1.4 ps (TT) and 19.8 ps (SS), since the delay
-chain is set at the fast corner (make-signoff-3). The tree builder
-therefore stands in for the trunk with a tap for each tile column that the
-plan named, which was not built.
+by 28.0 ps (SS), 23.7 ps (TT) and 22.2 ps (FF), and across the tile
+boundary by 24.0, 21.9 and 20.3 ps. The ``axi_clk`` registers spread by 3.5
+to 5.2 ps (make-signoff-4). The tree builder therefore stands in for the
+trunk with a tap for each tile column that the plan named, which was not
+built.
