@@ -19,7 +19,7 @@ records: tile-signoff-2 is the resized tile, top-route-2 the routed top
 built around it, and make-signoff-1 the whole sign-off of both levels from a
 clean checkout, which also ran the own checks on the routed netlists.
 top-route-5 is the top of release 1.2, signed off from a clean checkout as
-make-signoff-3; tile-route-4 and top-route-8 are the tile and top of
+make-signoff-3; tile-route-5 and top-route-9 are the tile and top of
 release 1.3, signed off from a clean checkout as make-signoff-4.
 
 .. list-table::
@@ -391,7 +391,8 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        at each setting.
      - The tile's correlation table (runs/hold-buffers.rst, tile-route-3),
        the replay at the chosen margins, and hold at FF and SS at sign-off:
-       tile, top and flat all met (make-signoff-4). Closed in part: at the
+       tile +3.6 and +3.6 ps, top +4.7 and +19.4 ps, flat +4.4 and +12.2 ps
+       (make-signoff-4). Closed in part: at the
        top the placement estimate's 1% on top-route-7 (+7.9 ps) lies above
        the margin after the tree (5.5 ps), which was not raised again.
    * - R26

@@ -374,5 +374,27 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - 7,491.7
      - top-route-9.rst
+   * - make-signoff-4
+     - b1b73cd
+     - both
+     - clean-clone make signoff, then --release on each level: tile SIGNOFF PASS twice; top SIGNOFF OPEN, and SIGNOFF FAIL at the release on the mutation bar (25 of 30); own checks pass
+     - +47.6 tile, +67.7 top, +39.7 flat
+     - 0
+     - +3.6 tile, +4.7 top, +4.4 flat
+     - as top-route-9
+     - 0
+     - 1,931.3 tile, 7,491.7 top
+     - make-signoff-4.rst
+   * - release-1.3
+     - b1b73cd
+     - both
+     - release 1.3 declared on make-signoff-4 and its release runs
+     - as make-signoff-4
+     - 0
+     - as make-signoff-4
+     - as make-signoff-4
+     - 0
+     - as make-signoff-4
+     - release-1.3.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

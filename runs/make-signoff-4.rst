@@ -157,7 +157,38 @@ Own checks
 Release runs
 ------------
 
-See runs/release-1.3.rst.
+``signoff run --release`` on each level, in the same clone and on the same
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - time
+   * - phase_tile
+     - SIGNOFF PASS, 28 passed (record 14 of 14)
+     - 12 min
+   * - dingo_cpr
+     - SIGNOFF FAIL, 29 passed, failed: mutants (record 16 of 16, levels
+       pass on the tile's release run)
+     - 67 min
+
+::
+
+   SIGNOFF PASS phase_tile: 28 passed; not applicable: frozen, macros,
+   antenna, rebuilt, levels, faults
+
+   FAIL  mutants      1 of 2 items passed, 2141 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL dingo_cpr (not signed off): 29 passed; failed: mutants;
+   not applicable: frozen, antenna, rebuilt, faults
+
+A release takes no pending row, so the top fails on its one open item, the
+mutation score of 83.3% against 85%, with the same five survivors as in
+the whole run. Every figure of both levels lies within the record's bounds
+of runs/signoff.csv.
 
 Hand-off views
 --------------
