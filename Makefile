@@ -182,6 +182,9 @@ ci-signoff-tile ci-signoff-top: ci-signoff-%:
 	  status=$$?; cat $(CI)/$*.log; test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(CI)/$*.log \
 	  && tail -n 1 $(CI)/$*.log | grep -q '^SIGNOFF PARTIAL'
 
+# the patched copy of the sources for the SLIPS ECO, which LEVEL=dingo_cpr_slips synthesizes and lays out
+include eco/slips/copy.mk
+
 # clock tree, routing and the final views
 -include flow/backend.mk
 

@@ -265,7 +265,7 @@ Registers
      - W
      - 
      - a 1 clears [0] ``BURSTS_IN``, [1] ``BURSTS_OUT``, [2] ``DROPPED``,
-       [3] ``ABORTED``; reads 0
+       [3] ``ABORTED``, [4] ``SLIPS`` (release 1.4); reads 0
    * - 0x0C
      - ``STATUS``
      - R
@@ -306,6 +306,18 @@ Registers
      - R
      - 0
      - [19:0] theta, [21:20] q0 of the last estimate
+   * - 0x48
+     - ``SLIPS`` (release 1.4)
+     - R
+     - 0
+     - quarter-turn steps that the unwrap has taken on payload symbols
+       since the core reset or the last clear (specification, Slip counter)
+
+Release 1.4 adds ``SLIPS`` at 0x48 and bit 4 of ``CLEAR``, by a
+functional ECO on release 1.3's routed top; in release 1.3 0x48 is
+unmapped. Addresses from 0x4C on are unmapped in both (SLVERR, reads 0).
+A write to 0x48 is answered OKAY and changes nothing, as for every
+read-only register.
 
 The counters are 32 bits, count in ``core_clk`` and wrap. ``CTRL``,
 ``FIXED_FREQ`` and ``PREAMBLE*`` are register-file registers; the core
@@ -329,11 +341,19 @@ Where requests meet
        at edge E is cleared with them
    * - a counter clear meeting an increment at core edge E + 1
      - the counter reads 1: the clear acts first and the event is counted
+   * - ``CLEAR`` bit 4 meeting steps at core edge E + 1 (release 1.4)
+     - ``SLIPS`` reads the number of steps added at that edge (0 to 8):
+       the clear acts first and the steps are counted
+   * - a read of ``SLIPS`` after a word leaves (release 1.4)
+     - a word loaded into the output register at core edge d has its steps
+       in ``SLIPS`` after edge d; a read whose address handshake is at an
+       AXI edge d + 1 or later returns them, and one at edge d does not
+       (K = 1, specification, Slip counter)
    * - ``CLEAR`` written during a core reset
      - no effect after the reset, since the counters are 0
    * - a read during a core reset
-     - counters and estimate registers read 0, ``STATUS`` reads 1, the
-       register-file registers read their contents
+     - counters (``SLIPS`` included) and estimate registers read 0,
+       ``STATUS`` reads 1, the register-file registers read their contents
    * - a register write during a burst
      - no effect on that burst, which uses the values latched when it opened;
        the next burst takes the new ones
@@ -350,8 +370,8 @@ Where requests meet
      - the bursts in flight never leave; the register file is unchanged
    * - AXI reset alone, mid-burst
      - the burst continues on its latched parameters; the counters keep
-       counting; ``CTRL.ENABLE`` is 0 afterwards, so no new burst is taken
-       until it is written
+       counting (``SLIPS`` too, from release 1.4); ``CTRL.ENABLE`` is 0
+       afterwards, so no new burst is taken until it is written
    * - an AXI access in the first cycle after its reset
      - not accepted before AXI edge a1 + 2
    * - ``eq_start`` in the first cycles after core reset

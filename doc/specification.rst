@@ -63,13 +63,15 @@ Units and pipeline
        levels
    * - unwrap
      - top, east
-     - quadrant counter and quarter-turn rotation
+     - quadrant counter and quarter-turn rotation; step flags for
+       ``SLIPS`` (release 1.4)
    * - output stage
      - top, east
      - registers ``dm_*`` next to the pins
    * - register file
      - top, north
-     - AXI4-Lite slave on ``axi_clk``, burst parameters and status counters
+     - AXI4-Lite slave on ``axi_clk``, burst parameters and status counters,
+       ``SLIPS`` among them from release 1.4
 
 Cycles are counted in core clock edges. A word sampled from ``eq_*`` at edge
 k moves through the block as follows.
@@ -104,7 +106,8 @@ k moves through the block as follows.
    * - k + 272
      - unwrap register
    * - k + 273
-     - output register, driving ``dm_*``
+     - output register, driving ``dm_*``; ``SLIPS`` adds the word's steps
+       (release 1.4; the unwrap loads its step flags at k + 272)
 
 A word sampled at edge k therefore appears on ``dm_*`` after edge k + 273,
 and the demapper samples it at edge k + 274. From a tile's output register
@@ -310,6 +313,46 @@ order, with winning index k_n:
 The output symbol is the winner's rotated symbol turned by -q quarter
 turns: (r_I, r_Q) for q = 0, (r_Q, -r_I) for 1, (-r_I, -r_Q) for 2 and
 (-r_Q, r_I) for 3. Negation saturates, so -(-32) gives 31.
+
+Slip counter (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This counter arrives with release 1.4, as a functional ECO on release 1.3's
+routed top (the ECO's record, "ECO slips"); release 1.3 has no ``SLIPS``
+and leaves 0x48 unmapped. A cycle slip of the phase search shows only as
+the unwrap's quarter-turn steps, and ``SLIPS`` counts them.
+
+- A step is a payload symbol whose quadrant changes in the rule above
+  (s < -N/2 or s > N/2), whichever way it turns. Preamble symbols take no
+  step. A word holds 0 to 8 steps.
+- The step flags are registered before they are counted, so no path of
+  release 1.3 gains logic. The unwrap loads a word's eight step flags at
+  the edge that loads the unwrap register (k + 272 in the pipeline above),
+  and only for a valid word; otherwise it loads zeros. The status counters
+  add the number of flags that are set, 0 to 8, to ``SLIPS`` at the next
+  edge (k + 273), the edge that loads the word into the output register.
+  The latency (273 cycles, six stages from a tile's output register to
+  ``dm_*``) and the throughput (eight symbols a cycle) do not change.
+- Visibility: let d be the core edge that loads a word into the output
+  register, so that the word is on ``dm_*`` in the cycle after d. Its steps
+  are in ``SLIPS`` after edge d, and a read whose address handshake is at
+  an AXI edge d + K or later returns them, with K = 1 core edge. A read at
+  edge d itself returns the count before them, since the register file
+  takes the value as it is just before its handshake edge. Each step is
+  counted once, in the word that leaves with it; a word that the core
+  reset stops before it leaves is not counted, since that reset clears
+  ``SLIPS`` at the same edge.
+- ``SLIPS`` is 32 bits, counts in ``core_clk`` and wraps. It is a core
+  register: the core reset clears it (edges r0 + 2 to r1 + 1, as every
+  counter), a read during a core reset returns 0, and an AXI reset alone
+  leaves it counting.
+- ``CLEAR`` bit 4 clears it under the rules of bits 0 to 3: the request is
+  an ``axi_clk`` register of the register file, high for one AXI cycle,
+  and the core takes it by edge detection in ``core_clk``. ``CLEAR``
+  written at AXI edge E makes ``SLIPS`` read 0 after core edge E + 1, with
+  the steps added at edge E or earlier cleared. A clear that meets a count
+  at edge E + 1 acts first, and the steps of that edge are then added, so
+  ``SLIPS`` reads their number (0 to 8).
 
 Frequency estimator
 -------------------

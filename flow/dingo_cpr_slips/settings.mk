@@ -1,0 +1,4 @@
+# The SLIPS ECO (release 1.4): release 1.3's top with the patched copy of its sources. Synthesis reads the copy
+# with the frozen script and settings; the layout starts from release 1.3's routed top (eco/slips/eco.mk).
+include flow/dingo_cpr/settings.mk
+export DESIGN_JSON = designs/dingo_cpr_slips.json
