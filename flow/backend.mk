@@ -26,7 +26,9 @@ else
 ROUTED := $(BUILD)/5_2_route.odb
 endif
 $(eval $(call stage,5_3_fill,$(ROUTED),flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
-$(eval $(call stage,6_final,$(BUILD)/5_3_fill.odb,flow/scripts/final.tcl,$(BACKEND_SETTINGS)))
+# a level may end on a database of its own (an ECO)
+FINAL_INPUT ?= $(BUILD)/5_3_fill.odb
+$(eval $(call stage,6_final,$(FINAL_INPUT),flow/scripts/final.tcl,$(BACKEND_SETTINGS)))
 
 cts: $(BUILD)/4_1_cts.odb
 cts-repair: $(BUILD)/4_2_cts_repair.odb
