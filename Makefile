@@ -23,8 +23,12 @@ export PIN_EDGE =
 export VT_SHARE_TARGET =
 export VT_RECOVER_MARGIN = 10
 MACRO_VIEWS =
+SIGNOFF_NAME =
 include flow/$(LEVEL)/settings.mk
 include tools/tools.mk
+
+# the sign-off configuration of the level, signoff/NAME.toml
+SIGNOFF_NAME := $(or $(SIGNOFF_NAME),$(DESIGN_NAME))
 
 BUILD ?= build/$(LEVEL)
 ifeq ($(strip $(BUILD)),)
@@ -43,7 +47,7 @@ STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:
 
-.PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
+.PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top ci-signoff-eco synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
         check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top signoff FORCE
 FORCE:
 
@@ -158,27 +162,35 @@ equivalence: $(LAST_STAGE).odb
 # constraints and taps ahead of routing
 early:
 	@mkdir -p $(LOGS)
-	signoff run -j $(NUM_CORES) signoff/$(DESIGN_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
+	signoff run -j $(NUM_CORES) signoff/$(SIGNOFF_NAME).toml --early $(or $(wildcard $(LAST_STAGE).def),$(BUILD)/1_synth.v) \
 	  > $(LOGS)/early.log 2>&1; status=$$?; tail -n 40 $(LOGS)/early.log; exit $$status
 
-# continuous integration: the design, bench, coverage and mutants of both levels, both flows through repair,
-# and their checks; the two sign-off runs go beside the layout, four threads each
+# continuous integration: the tile's design, bench, coverage and mutants; release 1.3's top keeps its design and
+# bench, since its RTL and locked bench are frozen, and the SLIPS ECO's patched copy, which holds the only RTL that
+# changes, takes the top's coverage and mutants; both flows through repair with their checks, and the early checks
+# of the ECO's synthesized netlist; the sign-off runs go beside the layout, four threads each
 CI := build/ci
 ci:
 	@mkdir -p $(CI)
-	$(MAKE) -j 3 --output-sync=target ci-signoff-tile ci-signoff-top ci-layout
+	$(MAKE) eco-copy
+	$(MAKE) -j 4 --output-sync=target ci-signoff-tile ci-signoff-top ci-signoff-eco ci-layout
 
 ci-layout:
 	$(MAKE) LEVEL=phase_tile repair check-floorplan equivalence
 	$(MAKE) LEVEL=phase_tile early
 	$(MAKE) LEVEL=dingo_cpr MACRO_VIEW_TARGET=abstract repair check-floorplan
 	$(MAKE) LEVEL=dingo_cpr early
+	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract early
 
 ci-signoff-tile: CI_CONFIG = phase_tile
+ci-signoff-tile: CI_CHECKS = lock,design,bench,coverage,mutants
 ci-signoff-top: CI_CONFIG = dingo_cpr
-ci-signoff-tile ci-signoff-top: ci-signoff-%:
+ci-signoff-top: CI_CHECKS = lock,design,bench
+ci-signoff-eco: CI_CONFIG = dingo_cpr_slips
+ci-signoff-eco: CI_CHECKS = lock,design,bench,coverage,mutants
+ci-signoff-tile ci-signoff-top ci-signoff-eco: ci-signoff-%:
 	@mkdir -p $(CI)
-	signoff run -j 4 signoff/$(CI_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(CI)/$* > $(CI)/$*.log 2>&1; \
+	signoff run -j 4 signoff/$(CI_CONFIG).toml --only $(CI_CHECKS) --out $(CI)/$* > $(CI)/$*.log 2>&1; \
 	  status=$$?; cat $(CI)/$*.log; test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(CI)/$*.log \
 	  && tail -n 1 $(CI)/$*.log | grep -q '^SIGNOFF PARTIAL'
 
@@ -188,32 +200,44 @@ include eco/slips/copy.mk
 # clock tree, routing and the final views
 -include flow/backend.mk
 
-# the whole sign-off from the committed sources: the tile to GDS and views, then the top; the sign-off command on
-# each level, the own checks of the targets it does not measure, and the views for integration; a level that fails
-# does not stop the rest, and the target fails if any step did
+# the whole sign-off from the committed sources: the tile to GDS and views; release 1.3's top, checked against the
+# digests of make-signoff-4's final files; the SLIPS ECO on it. The sign-off command runs on the tile and on the ECO's
+# top, with the own checks of the targets it does not measure and the views for integration; a step that fails does
+# not stop the rest, and the target fails if any step did
+SIGNED_LEVELS = phase_tile:phase_tile dingo_cpr_slips:dingo_cpr_slips
 signoff:
 	@mkdir -p build/logs
 	status=0; checks=pass; \
 	$(MAKE) LEVEL=phase_tile gds views-final image-final || status=1; \
 	$(MAKE) LEVEL=phase_tile signoff-level || status=1; \
-	$(MAKE) LEVEL=dingo_cpr gds image-final || status=1; \
-	$(MAKE) LEVEL=dingo_cpr signoff-level || status=1; \
+	$(MAKE) LEVEL=dingo_cpr gds || status=1; \
+	$(MAKE) start-digests || status=1; \
+	$(MAKE) LEVEL=dingo_cpr_slips gds image-final || status=1; \
+	$(MAKE) LEVEL=dingo_cpr_slips signoff-level || status=1; \
 	$(MAKE) own-checks || { status=1; checks=FAIL; }; \
 	$(MAKE) LEVEL=phase_tile handoff || status=1; \
-	$(MAKE) LEVEL=dingo_cpr handoff || status=1; \
-	for level in phase_tile dingo_cpr; do \
+	$(MAKE) LEVEL=dingo_cpr_slips handoff || status=1; \
+	for entry in $(SIGNED_LEVELS); do \
+	  name=$${entry#*:}; \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
-	    build/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
-	  echo "make signoff: $$level $$verdict"; test "$$verdict" = PASS || status=1; \
+	    build/signoff/$$name/report.json 2>/dev/null || echo "no report"); \
+	  echo "make signoff: $$name $$verdict"; test "$$verdict" = PASS || status=1; \
 	done; \
 	echo "make signoff: own checks $$checks"; \
 	echo "make signoff: exit $$status"; exit $$status
 
+# release 1.3's final files against the committed digests of make-signoff-4's
+.PHONY: start-digests
+start-digests:
+	python3 eco/slips/start_digests.py --check
+
 # own bench: cycles from a tile's output register to the dm_ port, at most 8
+LATENCY_FILES ?= tb/latency/files.f
+LATENCY_OUT ?= build/latency
 latency:
-	@mkdir -p build/latency
-	$(call simulate,tb/latency/files.f,latency_tb,build/latency/latency.log); status=$$?; \
-	  grep -E 'FIGURE|PASS|FAIL' build/latency/latency.log; exit $$status
+	@mkdir -p $(LATENCY_OUT)
+	$(call simulate,$(LATENCY_FILES),latency_tb,$(LATENCY_OUT)/latency.log); status=$$?; \
+	  grep -E 'FIGURE|PASS|FAIL' $(LATENCY_OUT)/latency.log; exit $$status
 
 # own checks of the final netlists
 -include flow/checks.mk

@@ -79,7 +79,7 @@ image-final: $(BUILD)/6_final.png
 # sign-off of the routed level, which runs alone on the machine; SIGNOFF_RECORD=1 renews runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 signoff-level: $(BUILD)/6_final.gds
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out build/signoff/$(DESIGN_NAME) \
+	signoff run signoff/$(SIGNOFF_NAME).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out build/signoff/$(SIGNOFF_NAME) \
 	  > $(LOGS)/signoff.log 2>&1; \
 	  status=$$?; tail -n 60 $(LOGS)/signoff.log; exit $$status
 

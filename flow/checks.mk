@@ -33,12 +33,13 @@ scan-shift: $(CHECKS)/cells.v
 	  test $$status -eq 0 && grep -q '^SCAN PASS' $(CHECKS)/scan/scan.log
 
 # from X through both resets, idle and one burst
+FOUR_STATE_BENCH ?= tb/four_state/$(LEVEL).sv
 four-state: $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/four_state
 	@echo "four-state: $(CHECKED_NETLIST)$(if $(CHECKED_BLOCK), with $(CHECKED_BLOCK))"
-	printf '%s\n' $(KIT_LIBRARY) $(CHECK_MODELS) $(CHECKED_BLOCK) $(CHECKED_NETLIST) tb/four_state/$(LEVEL).sv \
+	printf '%s\n' $(KIT_LIBRARY) $(CHECK_MODELS) $(CHECKED_BLOCK) $(CHECKED_NETLIST) $(FOUR_STATE_BENCH) \
 	  > $(CHECKS)/four_state/files.f
-	$(call netlist_simulate,$(CHECKS)/four_state/files.f,$(LEVEL)_four_state,$(CHECKS)/four_state/four_state.log); \
+	$(call netlist_simulate,$(CHECKS)/four_state/files.f,$(DESIGN_NAME)_four_state,$(CHECKS)/four_state/four_state.log); \
 	  status=$$?; grep -E 'FOUR-STATE|X or Z|edges|burst words|^word' $(CHECKS)/four_state/four_state.log; \
 	  test $$status -eq 0 && grep -q 'FOUR-STATE PASS' $(CHECKS)/four_state/four_state.log
 
@@ -122,12 +123,14 @@ survivor-proof:
 SURVIVORS ?= 15 16 17 24
 SURVIVOR_TIMEOUT ?= 1800
 SURVIVOR_OPTIONS ?=
+SURVIVOR_SOURCE ?= .
 
 survivor-proofs:
 	@mkdir -p $(BUILD)/checks/survivors
 	@for number in $(SURVIVORS); do \
 	  folder=$(BUILD)/checks/survivors/$$number; log=$$folder.log; rm -rf $$folder; \
 	  { python3 flow/checks/survivor_proofs.py --survivor $$number --timeout $(SURVIVOR_TIMEOUT) $(SURVIVOR_OPTIONS) \
+	      --source $(SURVIVOR_SOURCE) \
 	      --output $$folder > $$log 2>&1 \
 	    && SURVIVOR_SCRIPT=$$folder/survivor_read.ys SURVIVOR_MODEL=$$folder/survivor.il \
 	      yosys -q -l $$folder/model.log -y flow/checks/survivor_model.py >> $$log 2>&1 \
@@ -142,8 +145,8 @@ survivor-proofs:
 
 # every own check of both levels, each run to its end, with a table of results
 OWN_CHECKS = phase_tile:survivor-proof phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
-  dingo_cpr:flat-timing dingo_cpr:hierarchy-skew dingo_cpr:slvt-share dingo_cpr:tile-channels \
-  dingo_cpr:scan-shift dingo_cpr:four-state dingo_cpr:latency dingo_cpr:survivor-proofs
+  dingo_cpr_slips:flat-timing dingo_cpr_slips:hierarchy-skew dingo_cpr_slips:slvt-share dingo_cpr_slips:tile-channels \
+  dingo_cpr_slips:scan-shift dingo_cpr_slips:four-state dingo_cpr_slips:latency dingo_cpr_slips:survivor-proofs
 
 own-checks:
 	@results=; status=0; for check in $(OWN_CHECKS); do \

@@ -3,7 +3,7 @@
 # bench. Nothing here writes rtl/, model/, tb/ or tests/.
 ECO_COPY := build/eco_slips
 ECO_PATCHES := eco/slips/rtl.patch eco/slips/model.patch eco/slips/tb.patch eco/slips/tests.patch
-ECO_FROZEN := $(shell find rtl model tb -type f | sort) tests/gen_cases.py tests/test_model.py
+ECO_FROZEN := $(shell find rtl model tb -type f -not -path '*/__pycache__/*' | sort) tests/gen_cases.py tests/test_model.py
 ECO_COPY_STAMP := build/eco_slips.stamp
 
 .PHONY: eco-copy
@@ -20,6 +20,7 @@ $(ECO_COPY)/.patched: $(ECO_COPY_STAMP)
 	  patch -d $(ECO_COPY).tmp -p1 --no-backup-if-mismatch --forward --batch -s < $$patch \
 	    || { echo "eco-copy: $$patch does not apply" >&2; exit 1; }; \
 	done
+	sed -i 's%^\(-y \)\?\(rtl\|tb\)/%\1$(ECO_COPY)/\2/%' $(ECO_COPY).tmp/tb/latency/files.f
 	rm -rf $(ECO_COPY) && mv $(ECO_COPY).tmp $(ECO_COPY)
 	python3 $(ECO_COPY)/tests/gen_cases.py --out $(ECO_COPY)/tests/cases > $(ECO_COPY)/gen_cases.log 2>&1 \
 	  || { tail -n 20 $(ECO_COPY)/gen_cases.log; exit 1; }
