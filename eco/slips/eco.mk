@@ -13,11 +13,19 @@ $(STAMPS)/1_synth: | $(ECO_COPY)/.patched
 # script that copies their cones from the new netlist into the start's database
 ECO_PATCH := $(BUILD)/eco_patch
 $(STAMPS)/eco_patch: FORCE | $(BUILD)/1_synth.v
-	@$(STAMP) $@ $(BUILD)/1_synth.v $(ECO_START)/6_final.v $(ECO_START)/6_final.def eco/slips/patch.py
+	@$(STAMP) $@ $(BUILD)/1_synth.v $(ECO_START)/6_final.v $(ECO_START)/6_final.def $(wildcard eco/slips/*.py) \
+	  eco/slips/eco.mk $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(CONSTRAINTS) \
+	  -- $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) $(EQUIVALENCE_CONSTANTS) $(EQUIVALENCE_REMOVED) $(SCAN_FLOP_CELL)
 
+# new flops are created as the scan cell that the frozen swap puts in; the tiles' scan_in pins and the scan_out
+# port are left uncompared, as in functional mode
 $(ECO_PATCH)/patch.tcl: $(STAMPS)/eco_patch
 	@mkdir -p $(ECO_PATCH) $(LOGS)
 	python3 eco/slips/patch.py --new $(BUILD)/1_synth.v --start $(ECO_START)/6_final.v --def $(ECO_START)/6_final.def \
+	  --liberty $(SLOW_LIB_FILES) $(SLOW_MACRO_LIB_FILES) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --sdc $(SDC_FILE) \
+	  --scan-cell $(SCAN_FLOP_CELL) --scan-enable SE=scan_en --hold $(EQUIVALENCE_CONSTANTS) \
+	  --ignore-ports $(EQUIVALENCE_REMOVED) --ignore-pins scan_in \
+	  --tie-cells $(TIELO_CELL_AND_PORT) $(TIEHI_CELL_AND_PORT) \
 	  --output $(ECO_PATCH) > $(LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(LOGS)/eco_patch.log; exit 1; }
 	@cat $(ECO_PATCH)/summary.txt
 
@@ -37,3 +45,14 @@ $(foreach stage,$(ECO_STAGES),$(eval $(stage): $(BUILD)/$(stage).odb))
 
 # layout runs on four threads
 $(foreach stage,$(ECO_STAGES),$(BUILD)/$(stage).odb): private NUM_CORES = 4
+
+# the patched database's netlist against the new synthesized netlist, registers paired by name, in functional mode;
+# in a copy the new flops' clocks are joined to their clock ports and their scan inputs tied, since later stages
+# connect them
+.PHONY: patch-equivalence
+patch-equivalence: $(BUILD)/eco_1_patch.odb
+	@mkdir -p $(BUILD)/patch_proof $(LOGS)
+	python3 eco/slips/proof_netlist.py --netlist $(BUILD)/eco_1_patch.v --registers $(ECO_PATCH)/added_registers.txt \
+	  --sdc $(SDC_FILE) --output $(BUILD)/patch_proof/eco_1_patch.v
+	$(call netlist_equivalence,$(realpath $(BUILD))/patch_proof/run,$(realpath $(BUILD)/1_synth.v),$(realpath $(BUILD))/patch_proof/eco_1_patch.v,$(LOGS)/patch_equivalence.log); \
+	  status=$$?; tail -n 5 $(LOGS)/patch_equivalence.log; exit $$status
