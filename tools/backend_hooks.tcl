@@ -20,3 +20,9 @@ proc routed_repair {} {
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [hold_options] -skip_layers \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 }
+
+# the ECO's repair spends area on the few late paths of its new logic, where the default price of area against period
+# stopped 0.1 ps short
+proc eco_repair_price {} {
+  set_opt_config -area_per_period 20
+}
