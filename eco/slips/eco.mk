@@ -56,3 +56,13 @@ patch-equivalence: $(BUILD)/eco_1_patch.odb
 	  --sdc $(SDC_FILE) --output $(BUILD)/patch_proof/eco_1_patch.v
 	$(call netlist_equivalence,$(realpath $(BUILD))/patch_proof/run,$(realpath $(BUILD)/1_synth.v),$(realpath $(BUILD))/patch_proof/eco_1_patch.v,$(LOGS)/patch_equivalence.log); \
 	  status=$$?; tail -n 5 $(LOGS)/patch_equivalence.log; exit $$status
+
+# pictures of the areas that the ECO touched, from the final DEF with its cells and nets lit; the window draws the
+# highlights, so the tool runs with it, offscreen, under a time limit
+.PHONY: eco-zoom
+eco-zoom: $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/zoom $(LOGS)
+	LAYOUT_DEF=$(BUILD)/6_final.def ECO_ZOOM_PREFIX=$(BUILD)/zoom/eco \
+	  timeout 900 openroad -gui -no_init -no_splash eco/slips/layout/zoom.tcl > $(LOGS)/zoom.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/zoom.log; exit 1; }
+	grep '^zoom:' $(LOGS)/zoom.log
