@@ -1,4 +1,4 @@
-include = ["signoff/dingo_cpr.limits.toml", "signoff/dingo_cpr.bumps.toml"]
+include = ["signoff/dingo_cpr.limits.toml", "signoff/dingo_cpr.bumps.toml", "signoff/dingo_cpr_slips.frozen.toml"]
 name = "dingo_cpr_slips"
 design = "designs/dingo_cpr_slips.json"
 
@@ -48,6 +48,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after the first placement"
+
+# the ECO's own targets, set from the functional patch's estimate before the layout ran
+# cells added: the patch's 1,150 cells, 10% more for the repair's sizes and splits of new nets (115), and 100 hold and
+# setup buffers on the paths that the new cones load
+[[goal]]
+figure = "cells_added"
+max = 1365
+
+# nets rerouted: the nets whose pins change, 1,001 start nets touched by the patch, 1,174 new nets, at most 42 clock
+# leaves and 84 scan links (2,301), and half as many again for the neighbours that the router moves, nets torn up
+# again after a pin-access stop and antenna rounds
+[[goal]]
+figure = "nets_rerouted"
+max = 3450
+
+# no start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the patch's list of start cells removed; the check counts no filler, here or under placement (a trial with fillers
+# taken out of the start's DEF read 0 removed)
+[[goal]]
+figure = "cells_removed"
+max = 376
+
+# no start cell is resized or takes another threshold: the routed repair leaves every start instance untouched
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [files]
 synth = "build/dingo_cpr_slips/1_synth.v"

@@ -29,6 +29,7 @@ $(ECO_PATCH)/patch.tcl: $(STAMPS)/eco_patch
 	  --output $(ECO_PATCH) > $(LOGS)/eco_patch.log 2>&1 || { tail -n 20 $(LOGS)/eco_patch.log; exit 1; }
 	@cat $(ECO_PATCH)/summary.txt
 
+$(STAMPS)/eco_1_patch: | $(ECO_PATCH)/patch.tcl
 $(eval $(call stage,eco_1_patch,$(ECO_START)/6_final.odb,$(ECO_SCRIPTS)/patch.tcl,$(ECO_PATCH)/patch.tcl $(ECO_SETTINGS)))
 $(eval $(call stage,eco_2_place,$(BUILD)/eco_1_patch.odb,$(ECO_SCRIPTS)/place.tcl,$(ECO_PATCH)/patch.tcl $(ECO_SETTINGS)))
 $(eval $(call stage,eco_3_scan,$(BUILD)/eco_2_place.odb,$(ECO_SCRIPTS)/scan.tcl,$(ECO_PATCH)/patch.tcl $(ECO_SETTINGS)))
@@ -66,3 +67,11 @@ eco-zoom: $(BUILD)/6_final.odb
 	  timeout 900 openroad -gui -no_init -no_splash eco/slips/layout/zoom.tcl > $(LOGS)/zoom.log 2>&1 \
 	  || { tail -n 20 $(LOGS)/zoom.log; exit 1; }
 	grep '^zoom:' $(LOGS)/zoom.log
+
+# the sign-off's [frozen] table with its except list, written into the configuration, where the committed file must
+# follow the layout
+.PHONY: frozen-except
+frozen-except: $(BUILD)/6_final.odb
+	python3 eco/slips/frozen_except.py --patch $(ECO_PATCH) \
+	  --fillers $(LAYOUT_REPORTS)/eco_2_place.fillers.txt $(LAYOUT_REPORTS)/eco_6_repair.fillers.txt \
+	  --output signoff/dingo_cpr_slips.frozen.toml

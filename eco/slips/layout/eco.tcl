@@ -355,10 +355,24 @@ proc eco_port_registers {} {
   return $registers
 }
 
+# a new register on a path from or to a top port, at any depth
+proc eco_on_port_path {inst} {
+  set points [concat [get_fanin -to [get_pins [$inst getName]/D] -startpoints_only -flat] \
+    [get_fanout -from [get_pins [$inst getName]/QN] -endpoints_only -flat]]
+  foreach point $points {
+    if {[llength [get_ports -quiet [get_full_name $point]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # a leaf for each new register: the nearest leaf buffer of its branch with room under the cluster size, whose sinks'
-# slew stays under the limit with the new load, and that clocks no port register, so that the port-register skew
-# stays as it is; the slew grows with the load, each new sink bringing its clock pin and the wire to the nearest sink
-# of the leaf
+# slew stays under the limit with the new load; the slew grows with the load, each new sink bringing its clock pin
+# and the wire to the nearest sink of the leaf
+# Port registers keep their skew: a new register that is no port register avoids every leaf that clocks one, and a
+# new port register (the AXI clear request, whose data comes from the write port) joins a leaf of its peers, since
+# every ungated axi_clk leaf clocks port registers.
 # Returns register name, leaf net, sinks before, distance in um and the slew foreseen in ps.
 proc eco_pick_leaves {registers} {
   set port_registers [eco_port_registers]
@@ -371,7 +385,8 @@ proc eco_pick_leaves {registers} {
   set barred 0
   foreach register $registers {
     lassign $register inst root gate
-    set branch [list $root [expr {$gate eq "NULL" ? "" : [$gate getName]}]]
+    set port [eco_on_port_path $inst]
+    set branch [list $root [expr {$gate eq "NULL" ? "" : [$gate getName]}] $port]
     if {![dict exists $branches $branch]} {
       set names {}
       foreach net [eco_leaves $root $gate] {
@@ -394,7 +409,7 @@ proc eco_pick_leaves {registers} {
             incr ports
           }
         }
-        if {$ports} {
+        if {($ports > 0) != $port} {
           incr barred
           continue
         }
@@ -439,7 +454,7 @@ proc eco_pick_leaves {registers} {
     dict lappend leaf places $here
     dict set leaves $name $leaf
   }
-  puts "eco: [dict size $port_registers] port registers; $barred leaves barred, since they clock port registers"
+  puts "eco: [dict size $port_registers] port registers; $barred leaves barred, since they clock port registers and the new register is none, or the other way round"
   return $picks
 }
 
