@@ -6,9 +6,11 @@ no part in it and who were given only the requirements and the plan. Each
 finding below has a failing case that can be shown. R1 to R14 came from that
 review, R15 to R17 from a second reading of the plan, R18 to R22 from
 the review of the plan for recovering the top's hold buffers (release 1.2),
-and R23 to R27 from the review of the plan for recovering the tile's
-(release 1.3). The fixes are in the dingo-cpr specification, the interface
-document and, for R18 to R27, the flow and the own checks.
+R23 to R27 from the review of the plan for recovering the tile's
+(release 1.3), and R28 to R32 from the review of the plan for the SLIPS
+ECO (release 1.4). The fixes are in the dingo-cpr specification, the
+interface document and, for R18 to R32, the flow, the ECO's scripts and
+the own checks.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
@@ -21,6 +23,7 @@ clean checkout, which also ran the own checks on the routed netlists.
 top-route-5 is the top of release 1.2, signed off from a clean checkout as
 make-signoff-3; tile-route-5 and top-route-9 are the tile and top of
 release 1.3, signed off from a clean checkout as make-signoff-4.
+eco-slips is the SLIPS ECO on that top and its first whole sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -420,5 +423,69 @@ release 1.3, signed off from a clean checkout as make-signoff-4.
        threshold recovery and the synchronizer stitch added): all 14 DEFs,
        the 3 netlists and 3 SPEFs equal make-signoff-3's (``cmp``), and the
        GDS has the same digest (``flow/gds_digest.py``). Closed.
+   * - R28
+     - A new flop of the AXI clock put on a core clock leaf and a core
+       chain: the clear request of bit 4 is an ``axi_clk`` register of the
+       register file; clocked by ``core_clk`` it samples in mid AXI cycle,
+       at the instant of the 889 ps AXI input delay (about -27 ps before
+       any logic), clears ``SLIPS`` one core edge before bits 0 to 3, fails
+       equivalence on its clock source and links the two clocks' chains.
+     - high
+     - Each new flop hangs on a leaf of the branch that the patched netlist
+       gives it and joins a chain of its own clock; the clear request
+       (``u_reg_file.clear_request[4]``) is on an ``axi_clk`` leaf and on
+       chain 0.
+     - eco-slips: ``equiv`` 6 of 6 (the clock source compared),
+       ``crossings`` 3 of 3 and ``slack`` 36 of 36, the clear request on
+       ``clknet_leaf_15_axi_clk`` and chain 0 (364 to 365 flops);
+       scan-shift through all 16 chains with no link between the clocks;
+       the bench's ``counters`` case clears bit 4 at an edge that meets
+       steps (``SLIPS`` reads 3), also in the gate-level runs (``gatesim``
+       24 of 24). Closed.
+   * - R29
+     - The routed timing repair breaks the frozen placement: an upsized
+       start cell is moved by legalization or overlaps its neighbour, and a
+       removed start buffer falls outside the patch's list.
+     - high
+     - Every start instance is dont_touch during the ECO's repair, and its
+       start nets too, but those whose pins the patch changed; only new
+       buffers and the sizes of new cells change.
+     - eco-slips: ``frozen`` figures cells_moved 0, cells_resized 0,
+       cells_removed 376 (the patch's list), and ``placement`` 4 of 4; the
+       repair added 140 buffers and sized 102 new cells. Closed.
+   * - R30
+     - The lock item for a configuration of another name: the command asks
+       for the locked limits of the configuration's name, and no
+       dingo_cpr_slips.limits.toml is locked.
+     - medium
+     - ``signoff/dingo_cpr_slips.toml`` includes the top's locked
+       ``signoff/dingo_cpr.limits.toml``; ``--only lock`` ran on it before
+       anything else, and CI runs it on every landing.
+     - ``--only lock`` on the new configuration: 2 of 2 items passed
+       (signoff 1.6d), again in eco-slips and in CI. Closed.
+   * - R31
+     - CI already runs the frozen top's mutants (about 20 minutes), so the
+       patched RTL would have had none in CI.
+     - medium
+     - In CI the ECO's configuration takes coverage and mutants in place of
+       the frozen top, whose RTL and locked bench cannot change; the frozen
+       top keeps lock, design and bench, and ``--early`` runs on the ECO's
+       synthesized netlist.
+     - CI's time on the landing that adds it, in runs/eco-slips.rst.
+       Closed.
+   * - R32
+     - A survivor in the counter's upper bits: a mutant on bit 20 of the
+       ``SLIPS`` adder needs 2^20 steps, more than the bench can give.
+     - low
+     - Listed as the control survivor 108 is, with the steps that it needs
+       against the bench's length.
+     - The ECO's mutants run drew no mutant in ``SLIPS``'s upper bits: its
+       survivors are release 1.3's five (numbered one higher, since a new
+       mutant entered the draw) and the control survivor 108. The bench's
+       highest count is 9,259 (the counters case), so a stuck bit from 14
+       up would survive; bit 19 would need the whole 131,072-cycle length
+       at the 4 steps a word that the window allows, and bit 20 or above
+       more than 8 steps in every cycle. Closed: nothing to list in this
+       draw, and the reach is written down.
 
-Twenty-five rows are closed, and R18 and R25 are closed in part.
+Thirty rows are closed, and R18 and R25 are closed in part.

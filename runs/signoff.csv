@@ -13,6 +13,20 @@ dingo_cpr,setup_slack_ns,0.067698
 dingo_cpr,synth_cells,32391
 dingo_cpr,timed_endpoints,41240
 dingo_cpr,wire_length_um,746519
+dingo_cpr_slips,bench_symbols_per_cycle,8
+dingo_cpr_slips,cell_area_um2,7564.53
+dingo_cpr_slips,core_area_um2,35091.1
+dingo_cpr_slips,die_area_um2,101398
+dingo_cpr_slips,excepted_endpoints,8
+dingo_cpr_slips,exceptions,4
+dingo_cpr_slips,hold_slack_ns,0.004391
+dingo_cpr_slips,max_delays_ns,0.888889
+dingo_cpr_slips,period_ns,0.888889
+dingo_cpr_slips,power_mw,247.995
+dingo_cpr_slips,setup_slack_ns,0.067787
+dingo_cpr_slips,synth_cells,32418
+dingo_cpr_slips,timed_endpoints,41408
+dingo_cpr_slips,wire_length_um,759602
 phase_tile,cell_area_um2,1931.34
 phase_tile,core_area_um2,3355.38
 phase_tile,die_area_um2,3616.42

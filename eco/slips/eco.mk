@@ -75,3 +75,22 @@ frozen-except: $(BUILD)/6_final.odb
 	python3 eco/slips/frozen_except.py --patch $(ECO_PATCH) \
 	  --fillers $(LAYOUT_REPORTS)/eco_2_place.fillers.txt $(LAYOUT_REPORTS)/eco_6_repair.fillers.txt \
 	  --output signoff/dingo_cpr_slips.frozen.toml
+
+# the worst paths into the new cones and out of the new registers, setup at the slow corner and hold at the fast one,
+# each in a session of its own, on the flow's final extraction or on a sign-off run's (ECO_PATH_PARASITICS=FOLDER,
+# with SS.spef and FF.spef)
+ECO_PATH_PARASITICS ?=
+eco_path_spef = $(if $(ECO_PATH_PARASITICS),$(ECO_PATH_PARASITICS)/$(if $(filter slow,$(1)),SS,FF).spef,$(BUILD)/6_final.spef)
+eco_path_tag = $(if $(ECO_PATH_PARASITICS),signoff.)
+.PHONY: eco-paths
+eco-paths: private NUM_CORES = 4
+eco-paths: $(BUILD)/6_final.odb
+	@mkdir -p $(LOGS) $(LAYOUT_REPORTS)
+	for corner in slow fast; do \
+	  spef=$(call eco_path_spef,slow); test $$corner = slow || spef=$(call eco_path_spef,fast); \
+	  CORNERS=$$corner LAYOUT_INPUT=$(BUILD)/6_final.odb LAYOUT_OUTPUT=$(BUILD)/eco_paths LAYOUT_SPEF=$$spef \
+	    ECO_PATH_REPORT=$(LAYOUT_REPORTS)/eco_paths.$(eco_path_tag)$$corner.rpt \
+	    $(call layout,$(ECO_SCRIPTS)/paths.tcl,$(LOGS)/eco_paths.$$corner.log) > /dev/null \
+	    || { tail -n 20 $(LOGS)/eco_paths.$$corner.log; exit 1; }; \
+	  head -n 30 $(LAYOUT_REPORTS)/eco_paths.$(eco_path_tag)$$corner.rpt; \
+	done
