@@ -22,6 +22,38 @@ commit b1b73cd, which builds the tile of tile-route-5 (its hold buffers
 recovered and its outline four rows lower) and the top of top-route-9
 around it.
 
+Release 1.4: the SLIPS ECO
+--------------------------
+
+Release 1.4 adds a read-only counter of the unwrap's quarter-turn steps,
+``SLIPS`` at 0x48, and bit 4 of ``CLEAR``, which clears it (dingo-cpr
+specification, Slip counter; dingo-cpr interface, Registers). Addresses
+from 0x4C on stay unmapped. The change is a functional ECO on release
+1.3's routed top (run eco-slips), so the chip sees the same block:
+
+- the outline, the pins (shapes, layers, order) and the ports are those of
+  release 1.3, and the grid on M8 and M9 is unchanged (the sign-off's
+  ``frozen`` check, 10 of 10 items);
+- no start cell moved; 376 cells of the old read multiplexer were removed,
+  1,290 cells were added (42 flops, the new cones and 140 repair buffers),
+  and no clock-tree cell changed;
+- the 42 new flops are on the scan chains of their clocks: chain 0 holds
+  365 flops (the clear request of bit 4 is an ``axi_clk`` register), and
+  chains 8, 9 and 10 hold 2,075, 2,086 and 2,103 with the tile chains;
+  the other chains are unchanged (33,048 flops in all);
+- latency and throughput are unchanged (6 cycles from a tile's output
+  register to ``dm_*``, 8 symbols a cycle), and the counter's step flags
+  are registered before they are counted, so no path of release 1.3 gained
+  logic.
+
+The hand-off views of release 1.4 come from the ECO's final database
+(``make LEVEL=dingo_cpr_slips handoff``, into
+build/dingo_cpr_slips/handoff), under the same file names as release 1.3's.
+In the working build the ECO's top gave the timing and drop of release 1.3
+within a few tenths of a ps: setup +67.8 ps at SS, hold +4.4 ps at FF, IR
+drop 1.64% and 1.71%, 248.0 mW on the workload (run eco-slips). The whole
+sign-off of release 1.4 from a clean checkout is still to run.
+
 Outline and pins
 ----------------
 

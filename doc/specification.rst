@@ -318,7 +318,7 @@ Slip counter (release 1.4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 This counter arrives with release 1.4, as a functional ECO on release 1.3's
-routed top (the ECO's record, "ECO slips"); release 1.3 has no ``SLIPS``
+routed top (run eco-slips); release 1.3 has no ``SLIPS``
 and leaves 0x48 unmapped. A cycle slip of the phase search shows only as
 the unwrap's quarter-turn steps, and ``SLIPS`` counts them.
 
@@ -661,7 +661,10 @@ flops behind each clock gate form a group, and so do the ungated flops of
 each clock. Each group is walked in bands, the groups are taken in order of
 their mean x, and the list is cut into the chains: 385, 385, 385 and 384
 flops in the tile; at the top 364 registers on chain 0, 535 on chains 1 to
-9 and 11 to 14, 536 on chain 10 and 527 on chain 15. The stitch moves each
+9 and 11 to 14, 536 on chain 10 and 527 on chain 15. Release 1.4's ECO
+adds its 42 flops beside members of the same leaf, without a new stitch:
+the clear request on chain 0 (365), and the core flops on chains 8 (536),
+9 (547) and 10 (564) (run eco-slips). The stitch moves each
 level's ``scan_in`` and ``scan_out`` ports along their edge to the ends of
 their chains, and the top reads the tile's from its abstract. After the
 clock tree each chain is reordered so that neighbouring registers share a

@@ -396,5 +396,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-4
      - release-1.3.rst
+   * - eco-slips
+     - 6bf6bc5
+     - dingo_cpr_slips
+     - SLIPS by a functional ECO on top-route-9 (1,290 cells added, 376 removed, none moved or resized, 2,849 nets rerouted); whole sign-off in the working build: 28 passed, frozen failed on listed fillers and then passed 10 of 10, mutants open (25 of 30, tool:); own checks pass
+     - +67.8 top (sign-off), +1.7 (flow, on the count path), +39.6 flat
+     - 0
+     - +4.4 top, +4.4 flat
+     - 0 violations
+     - 0
+     - 7,564.5
+     - eco-slips.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
