@@ -33,7 +33,8 @@ from 0x4C on stay unmapped. The change is a functional ECO on release
 
 - the outline, the pins (shapes, layers, order) and the ports are those of
   release 1.3, and the grid on M8 and M9 is unchanged (the sign-off's
-  ``frozen`` check, 10 of 10 items);
+  ``frozen`` check, 10 of 10 items); the abstract LEF is the same file as
+  release 1.3's;
 - no start cell moved; 376 cells of the old read multiplexer were removed,
   1,290 cells were added (42 flops, the new cones and 140 repair buffers),
   and no clock-tree cell changed;

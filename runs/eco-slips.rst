@@ -323,6 +323,9 @@ Before and after
    * - broadcast delivery, least at FF and SS (budget 25 ps)
      - 46.4 ps, 82.9 ps
      - 46.4 ps, 82.9 ps
+   * - port budgets: worst output setup at SS, output hold at FF (func)
+     - +129.7 ps, +40.5 ps
+     - +129.4 ps, +40.3 ps
    * - port-register skew at SS, ``core_clk`` and ``axi_clk``
      - 13.0 ps, 2.8 ps
      - 12.8 ps, 3.0 ps
@@ -363,6 +366,10 @@ Before and after
    * - mutants
      - 25 of 30, open (tool:)
      - 25 of 30, open (tool:)
+
+The hand-off views of the ECO (``make LEVEL=dingo_cpr_slips handoff``)
+were written, and its abstract LEF is the same file as make-signoff-4's
+(``cmp``).
 
 Own checks (``make own-checks``, 4 minutes): all 13 pass, the tile's five
 and the ECO's eight (flat timing, hierarchy skew, SLVT share, channels,
