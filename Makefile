@@ -180,7 +180,8 @@ ci-layout:
 	$(MAKE) LEVEL=phase_tile early
 	$(MAKE) LEVEL=dingo_cpr MACRO_VIEW_TARGET=abstract repair check-floorplan
 	$(MAKE) LEVEL=dingo_cpr early
-	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract synth early
+	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract synth
+	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract early
 
 ci-signoff-tile: CI_CONFIG = phase_tile
 ci-signoff-tile: CI_CHECKS = lock,design,bench,coverage,mutants
