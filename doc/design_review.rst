@@ -471,8 +471,11 @@ eco-slips is the SLIPS ECO on that top and its first whole sign-off run.
        the frozen top, whose RTL and locked bench cannot change; the frozen
        top keeps lock, design and bench, and ``--early`` runs on the ECO's
        synthesized netlist.
-     - CI's time on the landing that adds it, in runs/eco-slips.rst.
-       Closed.
+     - CI on a clean clone with an empty ``HOME`` of fe8a344, the
+       landing that adds it: passed in 14.8 minutes, the ECO's mutants
+       (25 of 30, open on the pending list) taking 14.7 minutes beside the
+       tile's, and the early run of the ECO's synthesized netlist 4 of 4
+       (runs/eco-slips.rst). Closed.
    * - R32
      - A survivor in the counter's upper bits: a mutant on bit 20 of the
        ``SLIPS`` adder needs 2^20 steps, more than the bench can give.

@@ -387,6 +387,18 @@ write to 0x48 answered SLVERR, a clear acting at level, a stuck bit of the
 per-word count, bit 13 of ``SLIPS`` stuck) each fail it. The four-state
 bench fails on the variant whose count is not reset.
 
+Continuous integration
+----------------------
+
+``make ci`` now takes coverage and mutants on the ECO's configuration in
+place of release 1.3's top, which keeps lock, design and bench, and runs
+the early checks on the ECO's synthesized netlist. On a clean clone of
+fe8a344 with an empty ``HOME`` (``.ci/run``) it passed in 14.8 minutes:
+the ECO's mutants 25 of 30 (open, on the pending list) in 14.7 minutes
+beside the tile's 248 s, and the early run 4 passed. Two runs before it
+failed at the early step, first for want of the ECO's netlist and then
+because the parallel make started the early run before synthesis ended.
+
 What failed on the way
 ----------------------
 
