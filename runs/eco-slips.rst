@@ -387,6 +387,18 @@ write to 0x48 answered SLVERR, a clear acting at level, a stuck bit of the
 per-word count, bit 13 of ``SLIPS`` stuck) each fail it. The four-state
 bench fails on the variant whose count is not reset.
 
+Clean checkout
+--------------
+
+In a fresh clone of 1798c48 with an empty ``build/`` and an empty
+``HOME``, ``make`` built the tile, release 1.3's top and the ECO in 10.2
+minutes on eight threads (``make LEVEL=phase_tile gds views-final``, ``make
+LEVEL=dingo_cpr gds``, ``make start-digests``, ``make LEVEL=dingo_cpr_slips
+gds frozen-except``): the start digests passed, the ECO's final DEF,
+netlist and SPEF equal the working build's (``cmp``), its GDS has the same
+digest, and the regenerated ``[frozen]`` table equals the committed one.
+No sign-off ran there; make-signoff-5 is still to run.
+
 Continuous integration
 ----------------------
 
@@ -434,4 +446,5 @@ Weak points
   edge as their value before it, where the RTL reads 0; no case reads
   there, and only ``SLIPS`` was corrected.
 - This run is in the working build; the clean-checkout sign-off of the
-  ECO (make-signoff-5) and its release runs have not run yet.
+  ECO (make-signoff-5) and its release runs have not run yet, though a
+  clean checkout rebuilt the same final files.
