@@ -1,7 +1,10 @@
-# timing in every step aims at what sign-off will read
+# repairs in every step aim at the layout tool's own model of sign-off, which adds fitted terms to the tables
 set_signoff_aim
 
 # sign-off times on tables alone, so a level may leave out what switching neighbours add
 if {[info exists ::env(AIM_CROSSTALK)] && $::env(AIM_CROSSTALK) eq "off"} {
   set_signoff_parts -crosstalk_terms 0
 }
+
+# reports time on the tables alone
+source tools/timing_reading.tcl

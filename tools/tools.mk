@@ -4,7 +4,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # layout, as $(call layout,SCRIPT,LOG)
 layout = tools/layout.sh $(1) $(2)
 export LAYOUT_HOOK = tools/layout_hooks.tcl
-LAYOUT_FILES = tools/layout.sh $(LAYOUT_HOOK)
+LAYOUT_FILES = tools/layout.sh $(LAYOUT_HOOK) tools/timing_reading.tcl
 
 # equivalence, as $(call equivalence,FOLDER,NETLIST,LOG)
 equivalence = tools/equivalence.sh $(1) $(2) > $(3) 2>&1
