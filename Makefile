@@ -242,3 +242,6 @@ latency:
 
 # own checks of the final netlists
 -include flow/checks.mk
+
+# setup timing of the flow against the sign-off command
+include flow/correlation/correlation.mk

@@ -2,6 +2,16 @@ set reports $::env(LAYOUT_REPORTS)
 file mkdir $reports
 set stage [file tail $::env(LAYOUT_OUTPUT)]
 
+# the aim's worst slacks, which repairs go by
+set aim_figures {}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  dict set aim_figures $corner [list [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+# paths and slacks on the tables, as sign-off reads them
+tables_begin
 foreach corner $::env(CORNERS) {
   report_checks -path_delay max -scenes $corner -group_path_count 20 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $reports/$stage.$corner.setup.rpt
@@ -11,7 +21,8 @@ foreach corner $::env(CORNERS) {
 report_cell_usage -verbose > $reports/$stage.cells.rpt
 
 # summary table
-set summary [list [format "%-8s %10s %12s %10s %12s" corner "setup ps" "setup tns" "hold ps" "hold tns"]]
+set summary [list [format "%-8s %10s %12s %10s %12s %10s %10s" corner "setup ps" "setup tns" "hold ps" "hold tns" \
+  "aim setup" "aim hold"]]
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
   set figures {}
@@ -19,8 +30,9 @@ foreach corner $::env(CORNERS) {
     lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
     lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
   }
-  lappend summary [format "%-8s %10.1f %12.1f %10.1f %12.1f" $corner {*}$figures]
+  lappend summary [format "%-8s %10.1f %12.1f %10.1f %12.1f %10.1f %10.1f" $corner {*}$figures {*}[dict get $aim_figures $corner]]
 }
+tables_end
 
 # cells by flavour, taps and endcaps aside
 set block [ord::get_db_block]
