@@ -55,5 +55,5 @@ setup-correlation:
 	  CORR_SPEF=$$CORR_SIGNOFF_SPEF) & pids="$$pids $$!"; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status
 	python3 flow/correlation/setup_correlation.py compare --signoff $(CORR_SIGNOFF) --level $(LEVEL) \
-	  --endpoints $(CORR_DIR)/endpoints.txt --out $(CORR_DIR)/setup.txt \
+	  --endpoints $(CORR_DIR)/endpoints.txt --own-spef $(BUILD)/6_final.spef --out $(CORR_DIR)/setup.txt \
 	  $(foreach name,reproduced tool flow_sdc flow_load aim flow corners own_spef tables,--reading $(name)=$(CORR_DIR)/$(name).txt)

@@ -270,6 +270,33 @@ def cmd_endpoints(args):
         file.write("\n".join(ends) + "\n")
 
 
+def net_capacitance(path):
+    """Total capacitance of each net in fF, by name."""
+    if not os.path.isfile(path):
+        raise Fault(f"no SPEF {path}")
+    totals = {}
+    names = {}
+    unit = None
+    in_map = False
+    for line in open(path):
+        if line.startswith("*C_UNIT"):
+            fields = line.split()
+            unit = float(fields[1]) * {"PF": 1000.0, "FF": 1.0}[fields[2].upper()]
+        elif line.startswith("*NAME_MAP"):
+            in_map = True
+        elif line.startswith("*D_NET"):
+            in_map = False
+            fields = line.split()
+            totals[fields[1]] = float(fields[2])
+        elif in_map and line.startswith("*"):
+            fields = line.split()
+            if len(fields) == 2:
+                names[fields[0]] = fields[1]
+    if unit is None or not totals:
+        raise Fault(f"{path}: no capacitance unit or no nets")
+    return {names.get(key, key): value * unit for key, value in totals.items()}
+
+
 def digest(path):
     return hashlib.md5(open(path, "rb").read()).hexdigest()[:12] if os.path.isfile(path) else "missing"
 
@@ -418,6 +445,18 @@ def cmd_compare(args):
         if worst_gap > 0.15:
             raise Fault(f"{end}: the command's report and the reproduction differ by {worst_gap:.4f} ps")
         lines.append(f"  {end}: slack {path['slack']:.2f}, largest term gap {worst_gap:.3f} ps")
+    own_caps = net_capacitance(args.own_spef)
+    command_caps = net_capacitance(script["spef"])
+    common = [name for name in own_caps if name in command_caps]
+    if len(common) < 0.99 * len(command_caps):
+        raise Fault(f"only {len(common)} of the command's {len(command_caps)} nets are in {args.own_spef}")
+    ratios = sorted(own_caps[name] / command_caps[name] for name in common if command_caps[name] > 0.5)
+    own_total = sum(own_caps[name] for name in common)
+    command_total = sum(command_caps[name] for name in common)
+    lines.append("")
+    lines.append(f"net capacitance, the flow's extraction against the command's: {len(common)} nets, "
+                 f"{own_total:.0f} against {command_total:.0f} fF in all ({own_total / command_total:.3f}), "
+                 f"median net {ratios[len(ratios) // 2]:.3f} over {len(ratios)} nets above 0.5 fF")
     text = "\n".join(lines) + "\n"
     with open(args.out, "w") as file:
         file.write(text)
@@ -440,6 +479,7 @@ def main():
         if name == "compare":
             sub.add_argument("--level", required=True)
             sub.add_argument("--endpoints", required=True)
+            sub.add_argument("--own-spef", required=True)
             sub.add_argument("--reading", action="append", default=[])
     args = parser.parse_args()
     try:
