@@ -4,13 +4,13 @@ dingo-cpr design review
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and who were given only the requirements and the plan. Each
 finding below has a failing case that can be shown. R1 to R14 came from that
-review, R15 to R17 from a second reading of the plan, R18 to R22 from
-the review of the plan for recovering the top's hold buffers (release 1.2),
-R23 to R27 from the review of the plan for recovering the tile's
-(release 1.3), and R28 to R32 from the review of the plan for the SLIPS
-ECO (release 1.4). The fixes are in the dingo-cpr specification, the
-interface document and, for R18 to R32, the flow, the ECO's scripts and
-the own checks.
+review, R15 to R17 from a second reading of the plan, R18 to R22 from the
+review of the plan for recovering the top's hold buffers (release 1.2), R23
+to R27 from the review of the plan for recovering the tile's (release 1.3),
+R28 to R32 from the review of the plan for the SLIPS ECO (release 1.4), and
+R33 from the review of the ECO's records. The fixes are in the dingo-cpr
+specification, the interface document and, for R18 to R33, the flow, the
+ECO's scripts and the own checks.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
@@ -490,5 +490,27 @@ eco-slips is the SLIPS ECO on that top and its first whole sign-off run.
        at the 4 steps a word that the window allows, and bit 20 or above
        more than 8 steps in every cycle. Closed: nothing to list in this
        draw, and the reach is written down.
+   * - R33
+     - The flow's routed setup at SS and the sign-off command's differ by
+       about 50 ps at the top, and extraction explains only about 16 ps:
+       either the top was repaired to a bar far above the command's, or the
+       ECO's count path has about 2 ps of margin, not 68.
+     - medium
+     - ``make setup-correlation`` reads each worst endpoint in a chain of
+       sessions from the command's inputs (reproduced in OpenROAD) to the
+       flow's own reading, one change a step, and splits each path by term;
+       the stage reports time on the tables, as the command does, with the
+       aim's worst slacks beside them.
+     - setup-correlation on make-signoff-5 (runs/setup-correlation.rst):
+       the reproduction equals the command at all 13 top and 14 tile
+       endpoints; the layout tool's sign-off aim, which repairs keep,
+       takes 26 to 92 ps at the top and 16 to 36 ps at the tile, all in
+       cell delays, the flow's extraction 14 to 29 and 4 to 6 ps (8 to 11%
+       more net capacitance), the timers at most 5.9 ps, and the SDC,
+       load, corners, derates, uncertainty, port references and the tile's
+       view nothing. The command's reading holds: the count path has
+       +84.2 ps. The reports' change left the rebuilt layouts equal
+       (``cmp``, GDS digests). Closed; the setup bar that repairs keep is
+       listed for a later recovery.
 
-Thirty rows are closed, and R18 and R25 are closed in part.
+Thirty-one rows are closed, and R18 and R25 are closed in part.

@@ -250,11 +250,15 @@ ECO_PATH_PARASITICS=build/signoff/dingo_cpr_slips/parasitics``)::
     u_reg_file.axi_rdata[2]$_DFFE_PP_/D           41.4 ps
     u_status_counters.clear_seen[4]$_DFF_P_/D     61.6 ps
 
-On the flow's own extraction the same paths read +1.7 ps and +1.7 ps. The
-sign-off command's own timing reads its worst setup at SS anywhere as
-+67.8 ps, on the broadcast path of release 1.3, so it reads the new paths
-at +67.8 ps or more; the difference between the two timers on these paths
-was not studied.
+On the flow's own extraction the same paths read +1.7 ps and +1.7 ps.
+The sign-off command reads them at +117.3 and +84.2 ps, and its worst
+setup at SS anywhere at +67.8 ps, on the broadcast path of release 1.3.
+The setup correlation of release 1.4 (runs/setup-correlation.rst, on
+make-signoff-5) found the cause: these lines are read under the layout
+tool's sign-off aim, which the repairs keep and which adds 92.1 and 60.4
+ps of cell delay on the two paths; the flow's extraction adds 23.5 and
+16.2 ps more, and the layout tool's delay calculation 0.0 and 5.9 ps. The
+constraints are read alike. The command's reading holds.
 
 Sign-off
 --------
@@ -428,9 +432,12 @@ What failed on the way
 Weak points
 -----------
 
-- The layout tool reads the count path at +17.9 ps on the sign-off
-  extraction, and +1.7 ps on its own; only the sign-off command's timing
-  has the margin of release 1.3.
+- The new logic was repaired against the layout tool's sign-off aim on
+  the flow's extraction, which reads the count path at +1.7 ps where the
+  sign-off command reads +84.2 ps: the aim's fitted terms take 60.4 ps,
+  the flow's extraction 16.2 ps and the timers 5.9 ps
+  (runs/setup-correlation.rst). The repair's cells on the path were spent
+  against that bar.
 - The counter's place is a hand-set region, and chain 10 holds 29 top
   registers more than most chains.
 - The copied read multiplexer duplicates start logic (about 537 inverters
