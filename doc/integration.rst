@@ -20,7 +20,10 @@ of commit 2e4b2c3, which builds the top of top-route-5 around the unchanged
 tile. Release 1.3 is declared on make-signoff-4, from a clean checkout of
 commit b1b73cd, which builds the tile of tile-route-5 (its hold buffers
 recovered and its outline four rows lower) and the top of top-route-9
-around it.
+around it. Release 1.4 is declared on make-signoff-5, from a clean
+checkout of commit 06a4769, which builds the same tile and top and the
+SLIPS ECO on that top; its top is the sign-off configuration
+``dingo_cpr_slips``.
 
 Release 1.4: the SLIPS ECO
 --------------------------
@@ -29,12 +32,13 @@ Release 1.4 adds a read-only counter of the unwrap's quarter-turn steps,
 ``SLIPS`` at 0x48, and bit 4 of ``CLEAR``, which clears it (dingo-cpr
 specification, Slip counter; dingo-cpr interface, Registers). Addresses
 from 0x4C on stay unmapped. The change is a functional ECO on release
-1.3's routed top (run eco-slips), so the chip sees the same block:
+1.3's routed top (runs eco-slips and make-signoff-5), so the chip sees the
+same block:
 
 - the outline, the pins (shapes, layers, order) and the ports are those of
   release 1.3, and the grid on M8 and M9 is unchanged (the sign-off's
-  ``frozen`` check, 10 of 10 items); the abstract LEF is the same file as
-  release 1.3's;
+  ``frozen`` check, 10 of 10 items in make-signoff-5); the abstract LEF is
+  the same file as release 1.3's;
 - no start cell moved; 376 cells of the old read multiplexer were removed,
   1,290 cells were added (42 flops, the new cones and 140 repair buffers),
   and no clock-tree cell changed;
@@ -50,10 +54,12 @@ from 0x4C on stay unmapped. The change is a functional ECO on release
 The hand-off views of release 1.4 come from the ECO's final database
 (``make LEVEL=dingo_cpr_slips handoff``, into
 build/dingo_cpr_slips/handoff), under the same file names as release 1.3's.
-In the working build the ECO's top gave the timing and drop of release 1.3
-within a few tenths of a ps: setup +67.8 ps at SS, hold +4.4 ps at FF, IR
-drop 1.64% and 1.71%, 248.0 mW on the workload (run eco-slips). The whole
-sign-off of release 1.4 from a clean checkout is still to run.
+The ECO's top gives the timing and drop of release 1.3 within a few tenths
+of a ps: setup +67.8 ps at SS, hold +4.4 ps at FF and +19.4 ps at SS, flat
+setup +39.6 ps and hold +4.4 ps, IR drop 1.64% and 1.71%, 248.0 mW on the
+workload, 7,564.5 um2 of cells (make-signoff-5). Its whole sign-off is
+SIGNOFF OPEN on the mutation score alone, like release 1.3's top
+(runs/make-signoff-5.rst).
 
 Outline and pins
 ----------------
@@ -560,59 +566,61 @@ Sign-off state
      - ``make latency`` at b5927e9
      - met
    * - tile sign-off
-     - SIGNOFF PASS, setup +47.6 ps at SS, hold +3.6 ps at FF; SIGNOFF PASS
-       at the release bars on the tile's own bench
-     - make-signoff-4 (make-signoff-1 to make-signoff-3 before it)
+     - SIGNOFF PASS, setup +47.6 ps at SS, hold +4.5 ps at FF (+3.6 ps at
+       SS); SIGNOFF PASS at the release bars on the tile's own bench
+     - make-signoff-5 (make-signoff-1 to make-signoff-4 before it)
      - signed off
-   * - top setup at SS and hold at FF, flow's own extraction
-     - +11.9 ps and +5.1 ps, 0 router violations
-     - top-route-9
+   * - top setup at SS and hold at FF, flow's own extraction, on the tables
+     - +39.7 ps and +5.2 ps, 0 router violations; +1.7 ps of setup under
+       the layout tool's aim, which repairs go by (runs/setup-correlation.rst)
+     - make-signoff-5's layout, rebuilt by make
      - met
    * - top setup at SS and hold at FF, sign-off by the tile's views
-     - +67.7 ps and +4.7 ps in ``func``, +728.3 ps and +4.7 ps in ``shift``
-     - make-signoff-4
+     - +67.8 ps and +4.4 ps in ``func``, +728.5 ps and +4.4 ps in ``shift``
+     - make-signoff-5
      - met
    * - flat timing of the top with the tiles, SS and FF, both modes
-     - +39.7 ps of setup at SS, +4.4 ps of hold at FF; broadcast delivered
+     - +39.6 ps of setup at SS, +4.4 ps of hold at FF; broadcast delivered
        at least 46.4 ps after the tiles' reference clock (budget 25 ps)
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - clock skew across the tile boundary (target 40 ps, limit 100 ps)
-     - 24.0, 21.9 and 20.3 ps at SS, TT and FF, and 28.0, 23.7 and
+     - 24.1, 22.0 and 20.4 ps at SS, TT and FF, and 28.1, 23.8 and
        22.2 ps over every ``core_clk`` sink of both levels
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - static IR drop of the top with the bump array (limit 2.2%)
      - 1.64% (11.5 mV) on ``VDD``, 1.71% (12.0 mV) on ``VSS``
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - DRC and LVS of the top
      - 0 DRC violations on 212 of 1,056 windows, no short, no open net
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - gate-level runs and crossings of the top
      - 24 of 24 gate-level items, crossings 3 of 3 items
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - scan shift through every chain
-     - 16 chains, 33,006 of 33,006 flops
-     - make-signoff-4
+     - 16 chains, 33,048 of 33,048 flops
+     - make-signoff-5
      - met
    * - four-state run through reset and one burst
      - 24 burst words of 24 on ``dm_*`` without X or Z
-     - make-signoff-4
+     - make-signoff-5
      - met
    * - mutants caught by the top's testbench
      - 25 of 30, 26 needed (85% at a release); the five survivors are
        proved equivalent by the own checks ``survivor-proof`` and
        ``survivor-proofs``, 25 of 25 with them set aside
-     - make-signoff-4, survivor-proofs
+     - make-signoff-5, survivor-proofs
      - open, on the pending list
 
-The whole sign-off of make-signoff-4, like those of make-signoff-1 to
-make-signoff-3, gives the top SIGNOFF OPEN: 28 checks pass, and the only
-open one is the mutant score of the top's testbench, 25 of 30, with the
-same five survivors. The sign-off command's own proof of each survivor
+The whole sign-off of make-signoff-5 gives release 1.4's top SIGNOFF OPEN:
+29 checks pass, and the only open one is the mutant score of the top's
+testbench, 25 of 30, with the same five survivors (numbered one higher in
+the ECO's draw), as make-signoff-1 to make-signoff-4 gave release 1.3's
+top with 28 checks. The sign-off command's own proof of each survivor
 stops undecided at its CPU limit. The project's own checks prove all five
 equivalent to the design from an all-zero start (survivor 21 for all 256
 values of the saturation stage, survivors 15, 16, 17 and 24 by unbounded
@@ -667,8 +675,8 @@ one test phase on all eight symbols of every word.
      - 14 (8 on ``scan_in``, 6 on scan links)
      - tile-route-5
    * - setup at SS, hold at FF
-     - +47.6 ps, +3.6 ps
-     - make-signoff-4
+     - +47.6 ps, +4.5 ps (+3.6 ps of hold at SS)
+     - make-signoff-5
    * - insertion delay, mean at the registers
      - 151.8 ps slow, 110.9 ps typical, 87.7 ps fast
      - make-signoff-4

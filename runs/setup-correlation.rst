@@ -68,7 +68,7 @@ command's facts``), a facts file without its last line (``sta.tsv: not
 finished``), a folder without ``setup.rpt`` (``no path report``), a
 reading cut before the end of its worst list (``worst endpoints not
 ended``), and the layout tool's reading given as the reproduction (``the
-reproduction does not match the command``, at 11 of the tile's 14
+reproduction does not match the command``, at 10 of the tile's 14
 endpoints).
 
 Results
@@ -281,9 +281,11 @@ capacitance. The two timers differ by at most 5.9 ps, at nets whose
 delay the layout tool computes higher (``slip_count[18]``'s last
 ``AO32x1_R`` drives a 5.1 fF resistive net: 87.0 against 81.2 ps). The
 constraints, clocks, derates, uncertainty, mode variables, port reference
-registers and the tile's view are read alike; the flow reads nothing other
-than the specification's constraints, and no term that the specification
-asks for is missing from the command's reading, so no item is pending.
+registers and the tile's view are read alike. The flow's SDC is the
+functional one with ``scan_en`` left free, so that hold repair sees the
+shift paths, and it changes no slack at these endpoints; the flow reads no
+other uncertainty, derate or clock. No term that the specification asks
+for is missing from the command's reading, so no item is pending.
 
 What it means
 -------------
