@@ -407,5 +407,38 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - 7,564.5
      - eco-slips.rst
+   * - make-signoff-5
+     - 06a4769
+     - both
+     - clean-clone make signoff, then --release on each level: tile SIGNOFF PASS twice; ECO's top (dingo_cpr_slips) SIGNOFF OPEN with 29 passed, and SIGNOFF FAIL at the release on the mutation bar alone (25 of 30); release 1.3's top by digest; own checks pass
+     - +47.6 tile, +67.8 top, +39.6 flat
+     - 0
+     - +4.5 tile, +4.4 top, +4.4 flat (FF)
+     - as eco-slips
+     - 0
+     - 1,931.3 tile, 7,564.5 top
+     - make-signoff-5.rst
+   * - release-1.4
+     - 06a4769
+     - both
+     - release 1.4 declared on make-signoff-5 and its release runs
+     - as make-signoff-5
+     - 0
+     - as make-signoff-5
+     - as make-signoff-5
+     - 0
+     - as make-signoff-5
+     - release-1.4.rst
+   * - setup-correlation
+     - 2f9dd40
+     - both
+     - setup at SS read step by step from the sign-off command's inputs to the flow's, on make-signoff-5: the layout tool's aim takes 16 to 92 ps, the flow's extraction 4 to 29, the timers at most 5.9, constraints nothing; stage reports now on the tables (layouts unchanged)
+     - +67.8 top and +47.6 tile (sign-off), +39.7 and +43.9 (flow reports now), +1.7 and +21.7 (under the aim)
+     - 0
+     - not studied
+     - as make-signoff-5
+     - 0
+     - as make-signoff-5
+     - setup-correlation.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

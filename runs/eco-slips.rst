@@ -452,6 +452,6 @@ Weak points
 - The release-1.3 model reads the other counters at the first core reset
   edge as their value before it, where the RTL reads 0; no case reads
   there, and only ``SLIPS`` was corrected.
-- This run is in the working build; the clean-checkout sign-off of the
-  ECO (make-signoff-5) and its release runs have not run yet, though a
-  clean checkout rebuilt the same final files.
+- This run is in the working build. The clean-checkout sign-off of the
+  ECO and its release runs ran later, on the same final files
+  (runs/make-signoff-5.rst).
