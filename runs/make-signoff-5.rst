@@ -144,10 +144,10 @@ Before and after
      - 83.3% / 95.0%
 
 The figures equal eco-slips', as the layouts are the same files. The
-tile's least hold is +3.6 ps, at SS; earlier records gave it as the
-tile's hold at FF, which is +4.5 ps. The top's setup of +67.8 ps is the command's reading; the
-flow's reports now read +39.7 ps on its own extraction, and the cause of
-the difference is in runs/setup-correlation.rst.
+tile's least hold is +3.6 ps, at SS; earlier records gave it as the tile's
+hold at FF, which is +4.5 ps. The top's setup of +67.8 ps is the command's
+reading; the flow's reports now read +39.7 ps on its own extraction, and
+the cause of the difference is in runs/setup-correlation.rst.
 
 Own checks
 ----------
