@@ -18,6 +18,10 @@ export IMAGE_SUPPLY_WIRES = 1
 export SUPPLY_PORT_LAYERS =
 export SCAN_STITCH_ORDER = location
 export AIM_CROSSTALK = on
+export AIM_FITTED = on
+export SCAN_PINS = move
+export PIN_FILE =
+SPARES_TCL =
 export HOLD_PADDING = on
 export PIN_EDGE =
 export VT_SHARE_TARGET =
@@ -47,7 +51,7 @@ STAMP := flow/stamp.sh
 
 .DELETE_ON_ERROR:
 
-.PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top ci-signoff-eco synth-tile synth-top floorplan pdn scan place stitch repair abstract image equivalence \
+.PHONY: latency ci ci-layout ci-signoff-tile ci-signoff-top ci-signoff-eco ci-signoff-rev2 synth-tile synth-top floorplan pdn scan spares place stitch repair abstract image equivalence \
         check-floorplan early early-tile early-top synth ci ci-signoff-tile ci-signoff-top signoff FORCE
 FORCE:
 
@@ -92,16 +96,24 @@ endef
 $(eval $(call stage,2_1_floorplan,$(BUILD)/1_synth.v,$(FLOORPLAN_TCL)))
 $(eval $(call stage,2_2_pdn,$(BUILD)/2_1_floorplan.odb,flow/scripts/pdn.tcl,$(PDN_TCL)))
 $(eval $(call stage,2_3_scan,$(BUILD)/2_2_pdn.odb,flow/scripts/scan_swap.tcl))
-$(eval $(call stage,3_1_place,$(BUILD)/2_3_scan.odb,flow/scripts/place.tcl))
+# a level may place spare cells, which the stitch then puts on the chains, ahead of global placement
+ifneq ($(SPARES_TCL),)
+$(eval $(call stage,2_4_spares,$(BUILD)/2_3_scan.odb,$(SPARES_TCL)))
+PLACE_INPUT := $(BUILD)/2_4_spares.odb
+else
+PLACE_INPUT := $(BUILD)/2_3_scan.odb
+endif
+$(eval $(call stage,3_1_place,$(PLACE_INPUT),flow/scripts/place.tcl))
 $(eval $(call stage,3_2_stitch,$(BUILD)/3_1_place.odb,flow/scripts/stitch.tcl))
 $(eval $(call stage,3_3_repair,$(BUILD)/3_2_stitch.odb,flow/scripts/repair.tcl))
 
 # a level that keeps a released pin edge reads it in its floorplan
-$(STAMPS)/2_1_floorplan: private LAYOUT_SCRIPTS += $(PIN_EDGE)
+$(STAMPS)/2_1_floorplan: private LAYOUT_SCRIPTS += $(PIN_EDGE) $(PIN_FILE) $(FLOORPLAN_BASE)
 
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 scan: $(BUILD)/2_3_scan.odb
+spares: $(BUILD)/2_4_spares.odb
 place: $(BUILD)/3_1_place.odb
 stitch: $(BUILD)/3_2_stitch.odb
 repair: $(BUILD)/3_3_repair.odb
@@ -168,12 +180,13 @@ early:
 # continuous integration: the tile's design, bench, coverage and mutants; release 1.3's top keeps its design and
 # bench, since its RTL and locked bench are frozen, and the SLIPS ECO's patched copy, which holds the only RTL that
 # changes, takes the top's coverage and mutants; both flows through repair with their checks, and the early checks
-# of the ECO's synthesized netlist; the sign-off runs go beside the layout, four threads each
+# of the ECO's synthesized netlist, which is also the second layout's; the sign-off runs go beside the layout, four
+# threads each
 CI := build/ci
 ci:
 	@mkdir -p $(CI)
 	$(MAKE) eco-copy
-	$(MAKE) -j 4 --output-sync=target ci-signoff-tile ci-signoff-top ci-signoff-eco ci-layout
+	$(MAKE) -j 4 --output-sync=target ci-signoff-tile ci-signoff-top ci-signoff-eco ci-signoff-rev2 ci-layout
 
 ci-layout:
 	$(MAKE) LEVEL=phase_tile repair check-floorplan equivalence
@@ -182,6 +195,8 @@ ci-layout:
 	$(MAKE) LEVEL=dingo_cpr early
 	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract synth
 	$(MAKE) LEVEL=dingo_cpr_slips MACRO_VIEW_TARGET=abstract early
+	$(MAKE) LEVEL=dingo_cpr_rev2 MACRO_VIEW_TARGET=abstract synth
+	$(MAKE) LEVEL=dingo_cpr_rev2 MACRO_VIEW_TARGET=abstract early
 
 ci-signoff-tile: CI_CONFIG = phase_tile
 ci-signoff-tile: CI_CHECKS = lock,design,bench,coverage,mutants
@@ -189,7 +204,9 @@ ci-signoff-top: CI_CONFIG = dingo_cpr
 ci-signoff-top: CI_CHECKS = lock,design,bench
 ci-signoff-eco: CI_CONFIG = dingo_cpr_slips
 ci-signoff-eco: CI_CHECKS = lock,design,bench,coverage,mutants
-ci-signoff-tile ci-signoff-top ci-signoff-eco: ci-signoff-%:
+ci-signoff-rev2: CI_CONFIG = dingo_cpr_rev2
+ci-signoff-rev2: CI_CHECKS = lock,design
+ci-signoff-tile ci-signoff-top ci-signoff-eco ci-signoff-rev2: ci-signoff-%:
 	@mkdir -p $(CI)
 	signoff run -j 4 signoff/$(CI_CONFIG).toml --only $(CI_CHECKS) --out $(CI)/$* > $(CI)/$*.log 2>&1; \
 	  status=$$?; cat $(CI)/$*.log; test $$status -eq 0 && ! grep -qE '^(FAIL|ERROR)' $(CI)/$*.log \
@@ -202,10 +219,11 @@ include eco/slips/copy.mk
 -include flow/backend.mk
 
 # the whole sign-off from the committed sources: the tile to GDS and views; release 1.3's top, checked against the
-# digests of make-signoff-4's final files; the SLIPS ECO on it. The sign-off command runs on the tile and on the ECO's
-# top, with the own checks of the targets it does not measure and the views for integration; a step that fails does
-# not stop the rest, and the target fails if any step did
-SIGNED_LEVELS = phase_tile:phase_tile dingo_cpr_slips:dingo_cpr_slips
+# digests of make-signoff-4's final files; the SLIPS ECO on it; the top's second layout. The sign-off command runs on
+# the tile, the ECO's top and the second layout, with the own checks of the targets it does not measure, the views for
+# integration and the second layout's abstract against release 1.3's; a step that fails does not stop the rest, and
+# the target fails if any step did
+SIGNED_LEVELS = phase_tile:phase_tile dingo_cpr_slips:dingo_cpr_slips dingo_cpr_rev2:dingo_cpr_rev2
 signoff:
 	@mkdir -p build/logs
 	status=0; checks=pass; \
@@ -215,9 +233,13 @@ signoff:
 	$(MAKE) start-digests || status=1; \
 	$(MAKE) LEVEL=dingo_cpr_slips gds image-final || status=1; \
 	$(MAKE) LEVEL=dingo_cpr_slips signoff-level || status=1; \
+	$(MAKE) LEVEL=dingo_cpr_rev2 gds image-final || status=1; \
+	$(MAKE) LEVEL=dingo_cpr_rev2 signoff-level || status=1; \
 	$(MAKE) own-checks || { status=1; checks=FAIL; }; \
 	$(MAKE) LEVEL=phase_tile handoff || status=1; \
 	$(MAKE) LEVEL=dingo_cpr_slips handoff || status=1; \
+	$(MAKE) LEVEL=dingo_cpr_rev2 handoff || status=1; \
+	$(MAKE) same-abstract || { status=1; checks=FAIL; }; \
 	for entry in $(SIGNED_LEVELS); do \
 	  name=$${entry#*:}; \
 	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
@@ -226,6 +248,14 @@ signoff:
 	done; \
 	echo "make signoff: own checks $$checks"; \
 	echo "make signoff: exit $$status"; exit $$status
+
+# the second layout is a drop-in for release 1.3's top: the same abstract, byte for byte
+.PHONY: same-abstract
+same-abstract:
+	$(MAKE) LEVEL=dingo_cpr build/dingo_cpr/handoff_abstract.lef
+	$(MAKE) LEVEL=dingo_cpr_rev2 build/dingo_cpr_rev2/handoff_abstract.lef
+	cmp build/dingo_cpr/handoff_abstract.lef build/dingo_cpr_rev2/handoff_abstract.lef \
+	  && echo "same-abstract: the second layout's abstract equals release 1.3's"
 
 # release 1.3's final files against the committed digests of make-signoff-4's
 .PHONY: start-digests

@@ -25,6 +25,11 @@ ROUTED := $(BUILD)/5_2_eco.odb
 else
 ROUTED := $(BUILD)/5_2_route.odb
 endif
+# a level may take cells with setup to spare off the fastest threshold on the routed layout, as the last repair
+ifneq ($(ROUTED_RECOVER_TCL),)
+$(eval $(call stage,5_2_recover,$(ROUTED),$(ROUTED_RECOVER_TCL),$(BACKEND_SETTINGS)))
+ROUTED := $(BUILD)/5_2_recover.odb
+endif
 $(eval $(call stage,5_3_fill,$(ROUTED),flow/scripts/fill.tcl,$(BACKEND_SETTINGS)))
 # a level may end on a database of its own (an ECO)
 FINAL_INPUT ?= $(BUILD)/5_3_fill.odb
@@ -38,7 +43,7 @@ fill: $(BUILD)/5_3_fill.odb
 final: $(BUILD)/6_final.odb
 
 # layout runs from the tree on keep to four threads
-$(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_2_eco.odb \
+$(BUILD)/4_1_cts.odb $(BUILD)/4_2_cts_repair.odb $(BUILD)/5_1_grt.odb $(BUILD)/5_2_route.odb $(BUILD)/5_2_eco.odb $(BUILD)/5_2_recover.odb \
   $(BUILD)/5_3_fill.odb $(BUILD)/6_final.odb views-final: private NUM_CORES = 4
 
 # GDS, the final DEF streamed with the cells' layouts in the platform's layer map
@@ -71,6 +76,12 @@ views-final: $(BUILD)/6_final.odb
 	    || { tail -n 20 $(LOGS)/6_model.$$corner.log; exit 1; }; \
 	  mv $(BUILD)/$(DESIGN_NAME)_$$corner.lib.tmp $(BUILD)/$(DESIGN_NAME)_$$corner.lib; \
 	done
+
+# abstract of the routed level alone, as a level above reads it
+$(BUILD)/handoff_abstract.lef: $(BUILD)/6_final.odb FORCE
+	LAYOUT_INPUT=$(BUILD)/6_final.odb ABSTRACT_LEF=$@.tmp $(call layout,flow/scripts/abstract.tcl,$(LOGS)/handoff_abstract.log) \
+	  > /dev/null || { tail -n 20 $(LOGS)/handoff_abstract.log; exit 1; }
+	mv $@.tmp $@
 
 # picture of the routed tile, from its DEF
 image-final: $(BUILD)/6_final.png

@@ -143,10 +143,13 @@ survivor-proofs:
 	  else echo "SURVIVOR $$number PROOF FAIL, see $$log"; status=1; fi; echo; \
 	done; exit $$status
 
-# every own check of both levels, each run to its end, with a table of results
+# every own check of the levels, each run to its end, with a table of results; the second layout's survivors are the
+# ECO's, from the same patched copy, so their proofs run once
 OWN_CHECKS = phase_tile:survivor-proof phase_tile:slvt-share phase_tile:tile-utilization phase_tile:scan-shift phase_tile:four-state \
   dingo_cpr_slips:flat-timing dingo_cpr_slips:hierarchy-skew dingo_cpr_slips:slvt-share dingo_cpr_slips:tile-channels \
-  dingo_cpr_slips:scan-shift dingo_cpr_slips:four-state dingo_cpr_slips:latency dingo_cpr_slips:survivor-proofs
+  dingo_cpr_slips:scan-shift dingo_cpr_slips:four-state dingo_cpr_slips:latency dingo_cpr_slips:survivor-proofs \
+  dingo_cpr_rev2:flat-timing dingo_cpr_rev2:hierarchy-skew dingo_cpr_rev2:slvt-share dingo_cpr_rev2:tile-channels \
+  dingo_cpr_rev2:scan-shift dingo_cpr_rev2:four-state dingo_cpr_rev2:latency
 
 own-checks:
 	@results=; status=0; for check in $(OWN_CHECKS); do \

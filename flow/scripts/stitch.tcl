@@ -249,6 +249,23 @@ foreach rule $::env(SCAN_CLOCK_CHAINS) {
     } else {
       set walked [band_walk [lrange $flops $first $last] $band]
     }
+    # with the pins fixed, the walk turns round so that the chain ends on the flop nearest its scan output
+    if {$::env(SCAN_PINS) eq "fixed"} {
+      set box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest 0
+      set least -1
+      for {set index 0} {$index < [llength $walked]} {incr index} {
+        lassign [[lindex $walked $index] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$least < 0 || $distance < $least} {
+          set least $distance
+          set nearest $index
+        }
+      }
+      set walked [concat [lrange $walked [expr {$nearest + 1}] end] [lrange $walked 0 $nearest]]
+    }
     set order {}
     foreach inst $walked {
       lappend order $inst
@@ -304,10 +321,14 @@ foreach rule $::env(SCAN_CLOCK_CHAINS) {
       remove_dangling $tied
     }
 
-    # the scan pins move along their edge to the ends of the chain that they now serve
-    move_pin $block "scan_out\[$chain\]" [lindex $order end]
-    if {!$threaded} {
-      move_pin $block "scan_in\[$chain\]" [lindex $order 0]
+    # the scan pins move along their edge to the ends of the chain that they now serve, unless a level keeps them
+    if {$::env(SCAN_PINS) eq "move"} {
+      move_pin $block "scan_out\[$chain\]" [lindex $order end]
+      if {!$threaded} {
+        move_pin $block "scan_in\[$chain\]" [lindex $order 0]
+      }
+    } elseif {$::env(SCAN_PINS) ne "fixed"} {
+      error "scan stitch: SCAN_PINS is $::env(SCAN_PINS), neither move nor fixed"
     }
     puts "scan stitch: chain $chain on $clock, [llength $order] flops[expr {$threaded ? ", after the blocks' chains" : ""}]"
   }
