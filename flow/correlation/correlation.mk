@@ -57,3 +57,22 @@ setup-correlation:
 	python3 flow/correlation/setup_correlation.py compare --signoff $(CORR_SIGNOFF) --level $(LEVEL) \
 	  --endpoints $(CORR_DIR)/endpoints.txt --own-spef $(BUILD)/6_final.spef --out $(CORR_DIR)/setup.txt \
 	  $(foreach name,reproduced tool flow_sdc flow_load aim flow corners own_spef tables,--reading $(name)=$(CORR_DIR)/$(name).txt)
+
+# Setup at the slow corner as the global-routing stage left it against the routed layout's own extraction, endpoint
+# by endpoint, on the tables, so that the repair margin at global routing covers the estimate's optimistic tail
+.PHONY: setup-estimates
+ESTIMATE_DIR := $(BUILD)/correlation
+ESTIMATE_ROUTED ?= 5_2_route
+
+setup-estimates: private NUM_CORES = 4
+setup-estimates:
+	@test -f $(LAYOUT_REPORTS)/5_1_grt.endpoints.setup -a -f $(BUILD)/$(ESTIMATE_ROUTED).odb \
+	  || { echo "setup-estimates: no endpoints of global routing or no routed stage in $(BUILD)"; exit 1; }
+	@mkdir -p $(ESTIMATE_DIR) $(LOGS)
+	CORNERS=slow LAYOUT_INPUT=$(BUILD)/$(ESTIMATE_ROUTED).odb LAYOUT_OUTPUT=$(ESTIMATE_DIR)/routed \
+	  ESTIMATE_SLACKS=$(ESTIMATE_DIR)/routed.setup \
+	  $(call layout,flow/correlation/setup_estimates.tcl,$(LOGS)/setup_estimates.routed.log) > /dev/null \
+	  || { tail -n 20 $(LOGS)/setup_estimates.routed.log; exit 1; }
+	python3 flow/correlation/setup_estimates.py --limit $(ESTIMATE_LIMIT) --estimate $(LAYOUT_REPORTS)/5_1_grt.endpoints.setup \
+	  --routed $(ESTIMATE_DIR)/routed.setup > $(ESTIMATE_DIR)/setup_estimates.txt; \
+	  status=$$?; cat $(ESTIMATE_DIR)/setup_estimates.txt; exit $$status
