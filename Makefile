@@ -45,7 +45,8 @@ export LAYOUT_REPORTS := $(BUILD)/reports
 DESIGN_FILES = $(shell jq -r '.files[]' $(DESIGN_JSON))
 export ASYNC_INPUTS = $(shell jq -r '[.reset] + (.more_resets // []) | .[] | select(.sync == false) | .port' $(DESIGN_JSON))
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*/*.sdc)
-SETTINGS := flow/asap7.mk flow/$(LEVEL)/settings.mk tools/tools.mk
+# settings files that the level's settings include count too
+SETTINGS := $(filter flow/%.mk,$(MAKEFILE_LIST)) tools/tools.mk
 LAYOUT_SCRIPTS := flow/scripts/load.tcl flow/scripts/report.tcl flow/scripts/port_buffers.tcl flow/scripts/vt_recover.tcl $(LAYOUT_FILES)
 STAMP := flow/stamp.sh
 
@@ -162,7 +163,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/scripts/image.tcl
 # the placed design against the floorplan and scan targets
 CHECKED_DEF ?= $(LAST_STAGE).def
 check-floorplan: $(LAST_STAGE).odb
-	python3 flow/check_floorplan.py --def $(CHECKED_DEF) --config signoff/$(DESIGN_NAME).toml \
+	python3 flow/check_floorplan.py --def $(CHECKED_DEF) --config signoff/$(SIGNOFF_NAME).toml \
 	  > $(LOGS)/check_floorplan.log; status=$$?; cat $(LOGS)/check_floorplan.log; exit $$status
 
 # the last netlist of the flow against the RTL

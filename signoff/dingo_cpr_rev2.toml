@@ -7,6 +7,10 @@ patience = 3
 
 related_clocks = [["core_clk", "axi_clk"]]
 
+# the layout stage that the netlist checks read, the final one unless given (-D stage=3_3_repair)
+[vars]
+stage = "6_final"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dingo_cpr.func.sdc"]
@@ -53,5 +57,5 @@ reason = "flops are swapped to scan flops after the floorplan and stitched by lo
 
 [files]
 synth = "build/dingo_cpr_rev2/1_synth.v"
-def = "build/dingo_cpr_rev2/6_final.def"
+def = "build/dingo_cpr_rev2/$stage.def"
 gds = "build/dingo_cpr_rev2/6_final.gds"

@@ -23,4 +23,4 @@ export AIM_FITTED = off
 
 # spare cells, placed and fixed ahead of global placement
 SPARES_TCL = flow/dingo_cpr_rev2/spares.tcl
--include flow/dingo_cpr_rev2/spares.mk
+include flow/dingo_cpr_rev2/spares.mk
