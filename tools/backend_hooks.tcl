@@ -16,7 +16,7 @@ proc hold_options {} {
 
 # hold repair on the routed layout, routed and extracted again
 proc routed_repair {} {
-  repair_routed_timing -rounds 2 -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin 0 \
+  repair_routed_timing -rounds 2 -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN) \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -hold_args [hold_options] -skip_layers \
     -route_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 }
