@@ -26,6 +26,7 @@ export HOLD_PADDING = on
 export PIN_EDGE =
 export VT_SHARE_TARGET =
 export VT_RECOVER_MARGIN = 10
+export ROUTE_SETUP_SLACK_MARGIN = 0
 MACRO_VIEWS =
 SIGNOFF_NAME =
 include flow/$(LEVEL)/settings.mk

@@ -7,11 +7,16 @@ export GLOBAL_ROUTE_BASE = flow/dingo_cpr/global_route.tcl
 export ESTIMATE_LIMIT = 150
 $(STAMPS)/5_1_grt: private LAYOUT_SCRIPTS += $(GLOBAL_ROUTE_BASE)
 
-# setup is repaired after the tree and at global routing on the tables, with a margin over what the estimates lose by
-# the routed extraction: top-route-5's worst path lost 20.6 ps between global routing and the end, top-route-4's 3.6
-export SETUP_SLACK_MARGIN = 25
+# setup is repaired after the tree and at global routing on the tables, with a margin over what global routing's
+# estimate loses by the routed layout's own extraction: the most optimistic endpoint under 100 ps read 8.5 ps above
+# its routed slack on the trial without spares, 2.0 ps on rev2-1 and 7.9 ps on the trial at this margin (make
+# setup-estimates), so 10 ps leaves the routed layout at 0 or more on the flow's extraction, which reads more load
+# than the sign-off's, and no credit is taken for that
+export SETUP_SLACK_MARGIN = 10
 
-# the last repair: cells with setup to spare leave SLVT on the routed layout's own extraction, down to a worst slack of
-# 0, since that extraction reads more load than the sign-off's (make setup-correlation) and no credit is taken for it
+# the routed hold repair and the threshold recovery keep 5 ps of setup on the flow's extraction, for what flat timing
+# of both levels reads below the top alone: 3.4 ps on rev2-1, whose recovery went to 0.1 ps on the top alone and
+# gave -3.3 ps flat on a path inside the top (u_freq_estimator.u_first.u_lag.product_i[19])
+export ROUTE_SETUP_SLACK_MARGIN = 5
 ROUTED_RECOVER_TCL = flow/scripts/vt_routed.tcl
-export VT_ROUTED_MARGIN = 0
+export VT_ROUTED_MARGIN = 5
