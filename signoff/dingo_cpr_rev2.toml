@@ -53,7 +53,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after the first placement"
 
-# power goal: set from the breakdown of release 1.4 before the first layout
+# power on the workload at TT below release 1.4's 247.995 mW (make-signoff-5), from its breakdown by class
+# (runs/power-breakdown.rst): every SLVT cell of the top on LVT saves 0.789 mW, the 64 spare flops' clock pins cost
+# 0.053 mW (0.81 uW each, the mean of the top's sinks) and their leaf buffers about as much, and 0.2 mW is kept for
+# placement variation, so 248.0 - 0.79 + 0.1 + 0.2 = 247.5 mW
+[[goal]]
+figure = "power_mw"
+max = 247.5
 
 [files]
 synth = "build/dingo_cpr_rev2/1_synth.v"

@@ -20,3 +20,9 @@ export SETUP_SLACK_MARGIN = 10
 export ROUTE_SETUP_SLACK_MARGIN = 5
 ROUTED_RECOVER_TCL = flow/scripts/vt_routed.tcl
 export VT_ROUTED_MARGIN = 5
+
+# hold margins over the most optimistic 1% of each estimate against the sign-off extraction under 20 ps at the fast
+# corner, read again with the fitted terms off on rev2-2 (make hold-correlation): +5.2 ps after the tree (placement
+# estimate), +7.0 ps at global routing and +6.6 ps on the routed extraction, so the last two rise from 5.5 and 5 ps
+export GRT_HOLD_SLACK_MARGIN = 7
+export ROUTE_HOLD_SLACK_MARGIN = 7
