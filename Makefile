@@ -277,3 +277,6 @@ latency:
 
 # setup timing of the flow against the sign-off command
 include flow/correlation/correlation.mk
+
+# power of a signed-off top by class, from its sign-off folder and the stage databases (runs/power-breakdown.rst)
+include flow/power/power.mk
