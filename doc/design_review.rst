@@ -7,9 +7,10 @@ finding below has a failing case that can be shown. R1 to R14 came from that
 review, R15 to R17 from a second reading of the plan, R18 to R22 from the
 review of the plan for recovering the top's hold buffers (release 1.2), R23
 to R27 from the review of the plan for recovering the tile's (release 1.3),
-R28 to R32 from the review of the plan for the SLIPS ECO (release 1.4), and
-R33 from the review of the ECO's records. The fixes are in the dingo-cpr
-specification, the interface document and, for R18 to R33, the flow, the
+R28 to R32 from the review of the plan for the SLIPS ECO (release 1.4), R33
+from the review of the ECO's records, and R34 to R38 from the review of the
+plan for the top's second layout (release 1.5). The fixes are in the dingo-cpr
+specification, the interface document and, for R18 to R38, the flow, the
 ECO's scripts and the own checks.
 
 The last column names the test or run that covers a row and gives its
@@ -24,6 +25,9 @@ top-route-5 is the top of release 1.2, signed off from a clean checkout as
 make-signoff-3; tile-route-5 and top-route-9 are the tile and top of
 release 1.3, signed off from a clean checkout as make-signoff-4.
 eco-slips is the SLIPS ECO on that top and its first whole sign-off run.
+rev2-1 to rev2-3 are the layouts of the top's second layout
+(``dingo_cpr_rev2``), and make-signoff-6 signs off rev2-3 from a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -513,4 +517,77 @@ eco-slips is the SLIPS ECO on that top and its first whole sign-off run.
        (``cmp``, GDS digests). Closed; the setup bar that repairs keep is
        listed for a later recovery.
 
-Thirty-one rows are closed, and R18 and R25 are closed in part.
+   * - R34
+     - Spare flops with a tied clock and no chain stop the flow's own
+       stages: the scan stitch traces a clock port to every scan flop, the
+       repair's constraint check and flat timing list every register clock
+       pin without a clock, and the floorplan check wants every scan flop on
+       one chain.
+     - high
+     - Spare flops are clocked from their domain's clock net before the
+       tree (``axi_clk`` at the register file, ``clk`` elsewhere), so that
+       the tree builder makes them sinks of the nearest leaf; D is tied by
+       the group's tie-low, SE is on ``scan_en``, and they carry no
+       dont_touch. They are made and locked by a stage of their own
+       (``2_4_spares``) ahead of global placement and stitched onto the
+       chains like any other flop.
+     - rev2-1 to rev2-3: the stitch puts all 64 spare flops on the chains
+       (8 on chain 0), the repair's constraint check passes,
+       ``check-floorplan`` passes (8,488 scan flops, none left out); the
+       command's ``structure``, ``equiv`` and ``rtl`` pass on the first
+       placed netlist with the spares in (``-D stage=3_3_repair``) with no
+       new ``[[allow]]`` or ``[[inserted]]`` entry; scan shift passes on
+       rev2-3 and in make-signoff-6. Closed.
+   * - R35
+     - The setup margin would be set on the wrong pair of readings: setup
+       is repaired on estimates at placement and global routing, and the
+       routed stages mend only hold, slew and capacitance, so a loss of
+       20.6 ps after a 5 ps margin fails flat timing and sign-off.
+     - high
+     - ``make setup-estimates`` reads every endpoint's setup at SS on the
+       tables as the global-routing stage left it against the routed
+       layout's own extraction; the margin (10 ps) covers the most
+       optimistic endpoint under 100 ps, with no credit for the flow's
+       extraction being more pessimistic than the command's. The routed
+       hold repair and the threshold recovery, which runs last and swaps
+       only cells of the same footprint, keep 5 ps on the flow's
+       extraction for what flat timing reads below the top alone.
+     - rev2-correlation (three layouts): the most optimistic endpoint
+       under 100 ps is +2.0 to +8.5 ps; rev2-1's recovery to +0.1 ps gave
+       -3.3 ps flat, which set the guard; rev2-3 reads +5.1 ps on the
+       flow's extraction and +5.1 ps flat, and the command's whole run in
+       make-signoff-6 is given in its record. Closed.
+   * - R36
+     - The scan pins move, so the second layout is not a drop-in: the
+       stitch moves ``scan_out[0..15]`` and ``scan_in[0]`` to each chain's
+       end flop.
+     - medium
+     - Every signal pin is fixed at release 1.3's place from a pin file of
+       its final DEF (``flow/dingo_cpr_rev2/pins.txt``), the stitch leaves
+       pins where they are (``SCAN_PINS = fixed``) and turns each chain's
+       walk round so that it ends on the flop nearest its ``scan_out``
+       pin, and no later stage places pins.
+     - ``make same-abstract`` in make-signoff-6 compares the second
+       layout's abstract LEF with release 1.3's (``cmp``). Closed when that
+       comparison passes, as its record says.
+   * - R37
+     - ``except = ["spare*"]`` in a metal-only ECO's ``[frozen]`` table
+       fails every correct ECO and passes a wrong one.
+     - medium
+     - A metal-only ECO keeps ``base_layers`` and lists under ``except``
+       only the exact instances that it changes, each with its reason
+       (dingo-cpr integration, Spare cells).
+     - The metal-only ECO's ``frozen`` run, planned for release 1.6, was
+       not made. Open.
+   * - R38
+     - ASAP7 has no 2:1 mux cell, so a group script that looks one up by
+       name stops.
+     - low
+     - Each group holds an AO22 with its own inverter as the mux; the
+       stage names every master it places and stops on one that the
+       libraries lack or ``DONT_USE_CELLS`` bars.
+     - The spare-cell stage of rev2-1 to rev2-3 and of make-signoff-6
+       places 32 groups with the AO22 and inverter in each. Closed.
+
+Thirty-five rows are closed, R18 and R25 are closed in part, and R37 is open
+until the metal-only ECO of release 1.6 runs.
