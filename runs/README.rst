@@ -440,5 +440,49 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-5
      - setup-correlation.rst
+   * - power-breakdown
+     - e14a4b5
+     - dingo_cpr_slips
+     - make-signoff-5's power by class: tiles 76.6%, SRAMs 10.0%, the top's own cells 33.1 mW (placement buffers 11.4, clock pins 6.8, clock tree 4.9, setup repair 1.4, SLVT cells 8.7); leakage at SS 5.4 mW; goal of the second layout 247.5 mW
+     - as make-signoff-5
+     - 0
+     - as make-signoff-5
+     - as make-signoff-5
+     - 0
+     - as make-signoff-5
+     - power-breakdown.rst
+   * - rev2-1
+     - 8f2ced1
+     - dingo_cpr_rev2
+     - second layout to GDS: spares in, pins fixed, repairs on the tables (setup 25 ps), routed threshold recovery to 0 ps; --only slack,electrical pass; flat timing fails at -3.3 ps
+     - +5.0 (sign-off), +0.1 (flow), -3.3 flat
+     - 0
+     - +4.1 (sign-off), +5.6 (flow)
+     - 0
+     - 0
+     - 7,643.9
+     - rev2-1.rst
+   * - rev2-2
+     - d90c5b4
+     - dingo_cpr_rev2
+     - setup 10 ps from the correlation, 5 ps kept after routing; whole sign-off in the working tree: 27 passed, mutants (tool:), levels and record open; hold correlation raises two margins
+     - +8.9 (sign-off), +5.1 (flow), +4.9 flat
+     - 0
+     - +3.3 (sign-off), +5.4 (flow), +4.4 flat
+     - 0
+     - 0
+     - 7,561.3
+     - rev2-2.rst
+   * - rev2-correlation
+     - 4d28428
+     - dingo_cpr_rev2
+     - global routing's setup estimate against the routed extraction, endpoint by endpoint, on three layouts: most optimistic under 100 ps +2.0 to +8.5 ps
+     - as rev2-1, rev2-2
+     - 0
+     - not studied
+     - 0
+     - 0
+     - as rev2-1, rev2-2
+     - rev2-correlation.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
