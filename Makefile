@@ -21,6 +21,7 @@ export AIM_CROSSTALK = on
 export AIM_FITTED = on
 export SCAN_PINS = move
 export PIN_FILE =
+export FLOORPLAN_BASE =
 SPARES_TCL =
 export HOLD_PADDING = on
 export PIN_EDGE =

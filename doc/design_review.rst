@@ -567,9 +567,15 @@ checkout.
        pins where they are (``SCAN_PINS = fixed``) and turns each chain's
        walk round so that it ends on the flop nearest its ``scan_out``
        pin, and no later stage places pins.
-     - ``make same-abstract`` in make-signoff-6 compares the second
-       layout's abstract LEF with release 1.3's (``cmp``). Closed when that
-       comparison passes, as its record says.
+     - ``make same-abstract`` compares the second layout's abstract LEF
+       with release 1.3's (``cmp``): equal in the working tree on rev2-3
+       and in make-signoff-6 (its record), and seen to fail on a copy with
+       ``clk`` moved by 64 nm. ``flow/checks/chain_ends.py``: at the
+       stitch every one of the 16 chains ends on the flop nearest its pin;
+       on the final layout three end 0.1 to 1.2 um farther than another
+       flop of their chain, since legalization and repairs move flops
+       after the stitch. Closed for the pins; the chain ends hold at the
+       stitch only.
    * - R37
      - ``except = ["spare*"]`` in a metal-only ECO's ``[frozen]`` table
        fails every correct ECO and passes a wrong one.

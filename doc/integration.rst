@@ -23,7 +23,39 @@ recovered and its outline four rows lower) and the top of top-route-9
 around it. Release 1.4 is declared on make-signoff-5, from a clean
 checkout of commit 06a4769, which builds the same tile and top and the
 SLIPS ECO on that top; its top is the sign-off configuration
-``dingo_cpr_slips``.
+``dingo_cpr_slips``. Release 1.5 is declared on make-signoff-6, from a
+clean checkout of commit 2cf850e, which also builds the top's second
+layout, ``dingo_cpr_rev2`` (rev2-3).
+
+Release 1.5: the top's second layout
+------------------------------------
+
+Release 1.5 lays the top out again and is a drop-in for release 1.4:
+
+- the function is release 1.4's: the netlist that synthesis makes of the
+  ECO's patched copy (the same file as the ECO's synthesized netlist), and
+  the command proves the final netlist equal to it and to the RTL
+  (``equiv``, ``rtl``);
+- the ports, the outline, the pins and the grid on M8 and M9 are release
+  1.3's and 1.4's: every signal pin is fixed at its released place, and
+  the abstract LEF is the same file as release 1.3's (``make
+  same-abstract`` in make-signoff-6);
+- the budgets are unchanged: the same constraints, port delays and
+  broadcast hold budget, which flat timing of both levels meets (setup
+  +5.1 ps at SS, hold +4.4 ps at FF);
+- latency and throughput are unchanged (6 cycles from a tile's output
+  register to ``dm_*``, 8 symbols a cycle);
+- the scan chains keep their ports and clocks, with the 64 spare flops on
+  them: 33,112 flops in all, chain 0 on ``axi_clk``.
+
+The hand-off views come from the second layout's final database (``make
+LEVEL=dingo_cpr_rev2 handoff``, into build/dingo_cpr_rev2/handoff), under
+the same file names. In make-signoff-6 the second layout reads setup
++10.0 ps at SS and hold +2.9 ps at FF, IR drop 1.65% and 1.71%, 246.7 mW
+on the workload and 7,563.7 um2 of cells with the spares. It keeps less setup
+slack than release 1.4 (+67.8 ps), since the routed stage takes cells off
+SLVT down to 5 ps on the flow's extraction, and its least hold at FF is
+below release 1.4's +4.4 ps. The spare cells are described below.
 
 Release 1.4: the SLIPS ECO
 --------------------------
@@ -140,12 +172,15 @@ Every signal pin lies on the die boundary. No pin is on the south edge.
      - M7
      - x = 52.496 to 648.336
 
-The places are those of the routed top (DEF of top-route-9). The scan
-stitch places ``scan_in[0]`` and the ``scan_out`` pins at the ends of their
-chains, so these pins move whenever the chains are stitched again. The pin
-placer puts the other pins within their stretch of edge, so they move with
-the die's height and the placement: against top-route-5 (157.680 um
-high) the side pins and ``axi_clk`` moved.
+The places are those of the routed top (DEF of top-route-9). The second
+layout of release 1.5 keeps every one of them: its floorplan fixes each
+signal pin at this place from a pin file of top-route-9's final DEF, and
+its stitch moves no pin and ends each chain on the flop nearest its
+``scan_out`` pin. Before release 1.5 the scan stitch placed ``scan_in[0]``
+and the ``scan_out`` pins at the ends of their chains, and the pin placer
+put the other pins within their stretch of edge, so they moved with the
+die's height and the placement: against top-route-5 (157.680 um high) the
+side pins and ``axi_clk`` moved.
 The hand-off abstract is written from the same database. Side pins lie within
 the stretch of their edge that faces the spine. M7 carries the north pins
 because it is the only vertical layer free over the tiles, whose abstract

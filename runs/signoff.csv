@@ -13,6 +13,20 @@ dingo_cpr,setup_slack_ns,0.067698
 dingo_cpr,synth_cells,32391
 dingo_cpr,timed_endpoints,41240
 dingo_cpr,wire_length_um,746519
+dingo_cpr_rev2,bench_symbols_per_cycle,8
+dingo_cpr_rev2,cell_area_um2,7563.72
+dingo_cpr_rev2,core_area_um2,35091.1
+dingo_cpr_rev2,die_area_um2,101398
+dingo_cpr_rev2,excepted_endpoints,8
+dingo_cpr_rev2,exceptions,4
+dingo_cpr_rev2,hold_slack_ns,0.002919
+dingo_cpr_rev2,max_delays_ns,0.888889
+dingo_cpr_rev2,period_ns,0.888889
+dingo_cpr_rev2,power_mw,246.709
+dingo_cpr_rev2,setup_slack_ns,0.009969
+dingo_cpr_rev2,synth_cells,32418
+dingo_cpr_rev2,timed_endpoints,41536
+dingo_cpr_rev2,wire_length_um,750266
 dingo_cpr_slips,bench_symbols_per_cycle,8
 dingo_cpr_slips,cell_area_um2,7564.53
 dingo_cpr_slips,core_area_um2,35091.1
