@@ -484,5 +484,38 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as rev2-1, rev2-2
      - rev2-correlation.rst
+   * - rev2-3
+     - 2cf850e
+     - dingo_cpr_rev2
+     - hold margins 7 ps at global routing and routed, from rev2-2's hold correlation; the top of release 1.5
+     - +10.0 (sign-off), +5.1 (flow), +5.1 flat
+     - 0
+     - +2.9 (sign-off), +6.9 (flow), +4.4 flat
+     - 0
+     - 0
+     - 7,563.7
+     - rev2-3.rst
+   * - make-signoff-6
+     - 2cf850e
+     - all
+     - clean-clone make signoff, then --release on dingo_cpr_rev2: tile SIGNOFF PASS; dingo_cpr_slips SIGNOFF OPEN (29 passed); dingo_cpr_rev2 SIGNOFF OPEN (28 passed, mutants open, power goal met), SIGNOFF FAIL at the release on the mutation bar alone (29 passed, record 16 of 16); release 1.3's top by digest; abstract equals release 1.3's; own checks pass
+     - +47.6 tile, +10.0 top, +5.1 flat
+     - 0
+     - +4.5 tile, +2.9 top, +4.4 flat (FF)
+     - as rev2-3
+     - 0
+     - 1,931.3 tile, 7,563.7 top
+     - make-signoff-6.rst
+   * - release-1.5
+     - 2cf850e
+     - all
+     - release 1.5 declared on make-signoff-6 and its release run
+     - as make-signoff-6
+     - 0
+     - as make-signoff-6
+     - as make-signoff-6
+     - 0
+     - as make-signoff-6
+     - release-1.5.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.

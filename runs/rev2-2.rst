@@ -1,5 +1,5 @@
 rev2-2: setup margin from the correlation, 5 ps kept after routing
-=================================================================
+==================================================================
 
 ``dingo_cpr_rev2`` with the margins that rev2-1 and the setup correlation
 set (commit d90c5b4): setup repaired to 10 ps on the tables after the tree
