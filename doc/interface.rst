@@ -227,16 +227,19 @@ register changes nothing.
   a ready. An address or data beat that comes alone is held until the other
   arrives. The write is performed at the AXI edge of the later of the two
   handshakes, or of both when they come together, with byte lanes by
-  ``axi_wstrb``. ``axi_bvalid`` rises after it and stays high until
-  ``axi_bready``.
+  ``axi_wstrb``. ``axi_bvalid`` is high from that edge until an edge that
+  samples ``axi_bready`` high.
 - Read: ``axi_arready`` is high while no read data is pending and the
   register file is out of reset. At the AXI edge of the address handshake,
   the read data is taken from the register as it is just before that edge,
-  and ``axi_rvalid`` rises after it and stays high until ``axi_rready``.
+  and ``axi_rvalid`` is high from that edge until an edge that samples
+  ``axi_rready`` high.
 
-Let a1 be the first AXI edge that samples ``axi_rst_n`` high after a reset.
-The ready outputs are low until edge a1 + 1, and a transfer is accepted
-from AXI edge a1 + 2 on.
+Let a0 be the first AXI edge that samples ``axi_rst_n`` low, and a1 the
+first that samples it high again. No transfer is accepted at AXI edges
+a0 + 2 to a1 + 1, and ``axi_bvalid`` and ``axi_rvalid`` are low after edge
+a0 + 2. The ready outputs are low until edge a1 + 1, and a transfer is
+accepted from AXI edge a1 + 2 on.
 
 Registers
 ---------
@@ -270,7 +273,8 @@ Registers
      - ``STATUS``
      - R
      - 
-     - [0] the core is in reset
+     - [0] the core is in reset: 1 for a read whose address handshake is at
+       an AXI edge from r0 + 2 to r1 + 1 (specification, Resets)
    * - 0x10 to 0x2C
      - ``PREAMBLE0`` to ``PREAMBLE7``
      - RW
@@ -311,7 +315,11 @@ Registers
      - R
      - 0
      - quarter-turn steps that the unwrap has taken on payload symbols
-       since the core reset or the last clear (specification, Slip counter)
+       since the core reset or the last clear, those that track a phase
+       drift included, so an upper bound on the cycle slips (specification,
+       Slip counter)
+
+Bits outside the fields read 0, and writes to them are ignored.
 
 Release 1.4 adds ``SLIPS`` at 0x48 and bit 4 of ``CLEAR``, by a
 functional ECO on release 1.3's routed top; in release 1.3 0x48 is
@@ -324,7 +332,11 @@ The counters are 32 bits, count in ``core_clk`` and wrap. ``CTRL``,
 latches them when a burst opens. The counters, ``STATUS`` and the estimate
 registers are core registers, reset by the core reset, and the register
 file reads them over the synchronous path. ``LAST_FREQ`` and ``LAST_PHASE``
-are written when the estimator finishes, no later than edge k_s + 240.
+change together at core edge k_s + 211, or k_s + 60 with ``CTRL.BYPASS``,
+where k_s samples the burst's ``eq_start``. A read whose address handshake
+is at edge k_s + 212 (k_s + 61) or later returns the new values, and one at
+edge k_s + 211 (k_s + 60) the old ones. A burst dropped at an age of 209
+(58) or less writes neither (specification, Bursts).
 
 Where requests meet
 -------------------
@@ -351,7 +363,8 @@ Where requests meet
        (K = 1, specification, Slip counter)
    * - ``CLEAR`` written during a core reset
      - no effect after the reset, since the counters are 0
-   * - a read during a core reset
+   * - a read whose address handshake is at an AXI edge from r0 + 2 to
+       r1 + 1 (a core reset)
      - counters (``SLIPS`` included) and estimate registers read 0,
        ``STATUS`` reads 1, the register-file registers read their contents
    * - a register write during a burst

@@ -153,9 +153,11 @@ rounds toward minus infinity. ``mod`` gives a result in [0, m).
 Sine table
 ~~~~~~~~~~
 
-For o = 0 to 256, T(o) = round(256 sin(pi o / 512)); no value lies near a
-tie. For a 10-bit angle a with quadrant h = a >> 8 and offset o = a mod 256,
-the coefficients are
+For o = 0 to 256, T(o) = round(256 sin(pi o / 512)), rounded from the exact
+value. Four entries lie within 0.002 of a tie: T(77) = 117 (116.5014),
+T(104) = 152 (152.4990), T(108) = 157 (157.4993) and T(199) = 241
+(240.5016). For a 10-bit angle a with quadrant h = a >> 8 and offset
+o = a mod 256, the coefficients are
 
 .. list-table::
    :header-rows: 1
@@ -319,8 +321,11 @@ Slip counter (release 1.4)
 
 This counter arrives with release 1.4, as a functional ECO on release 1.3's
 routed top (run eco-slips); release 1.3 has no ``SLIPS``
-and leaves 0x48 unmapped. A cycle slip of the phase search shows only as
-the unwrap's quarter-turn steps, and ``SLIPS`` counts them.
+and leaves 0x48 unmapped. ``SLIPS`` counts every quarter-turn step of the
+unwrap. A cycle slip of the phase search shows only as such a step, but the
+unwrap also steps while it tracks a true phase drift past 45 degrees, and
+again at each return across that edge, so ``SLIPS`` is an upper bound on
+the cycle slips.
 
 - A step is a payload symbol whose quadrant changes in the rule above
   (s < -N/2 or s > N/2), whichever way it turns. Preamble symbols take no
@@ -344,8 +349,8 @@ the unwrap's quarter-turn steps, and ``SLIPS`` counts them.
   ``SLIPS`` at the same edge.
 - ``SLIPS`` is 32 bits, counts in ``core_clk`` and wraps. It is a core
   register: the core reset clears it (edges r0 + 2 to r1 + 1, as every
-  counter), a read during a core reset returns 0, and an AXI reset alone
-  leaves it counting.
+  counter), a read whose address handshake is at one of those edges
+  returns 0, and an AXI reset alone leaves it counting.
 - ``CLEAR`` bit 4 clears it under the rules of bits 0 to 3: the request is
   an ``axi_clk`` register of the register file, high for one AXI cycle,
   and the core takes it by edge detection in ``core_clk``. ``CLEAR``
@@ -440,6 +445,8 @@ Cycle budget and capture range
 The estimator must have F, theta, q0 and r0 ready no later than edge
 k_s + 240, where k_s samples the burst's ``eq_start``, so that they are in
 place before the burst's first word leaves the buffer at edge k_s + 257.
+They are loaded, together with ``LAST_FREQ`` and ``LAST_PHASE``, at edge
+k_s + 211, or at k_s + 60 with ``CTRL.BYPASS``.
 The first pass starts as soon as the second preamble word is captured and
 runs 127 cycles; each CORDIC takes 18 cycles, and the second pass 32
 cycles, which leaves margin for the registers between them.
@@ -492,7 +499,8 @@ The input stage has three states.
        otherwise it is complete. State becomes idle.
    * - open
      - ``eq_valid`` low, or a second ``eq_start``
-     - a fault (below); state becomes discard
+     - a fault (below); that ``eq_start`` is no burst attempt; state becomes
+       discard
 
 A fault found in a word sampled at edge k_f of a burst that opened at edge
 k_s is handled by its age a = k_f - k_s:
@@ -504,13 +512,14 @@ k_s is handled by its age a = k_f - k_s:
   and the burst is counted in ``ABORTED``. Nothing more of it leaves.
 
 After a fault, input is discarded until a word with ``eq_end``, or until a
-new ``eq_start``, which is taken as a burst attempt. A burst that is dropped
+later ``eq_start``, which is taken as a burst attempt. A burst that is dropped
 or cut never changes the output of the burst ahead of it, and a dropped
-burst's estimate is used for no output word. ``LAST_FREQ`` and
-``LAST_PHASE`` still show it when the estimator finished before the drop
-(it finishes no later than edge k_s + 240, so a drop at an age of 241 to 255
-always leaves it there). ``CTRL.ENABLE`` only decides whether a new
-``eq_start`` is taken; a burst that is open when it falls continues.
+burst's estimate is used for no output word. A drop at an age of 209 or
+less (58 or less with ``CTRL.BYPASS``) cancels the estimator, which then
+writes neither ``LAST_FREQ`` nor ``LAST_PHASE``. At a greater age both show
+the dropped burst's estimate from edge k_s + 211 (k_s + 60).
+``CTRL.ENABLE`` only decides whether a new ``eq_start`` is taken; a burst
+that is open when it falls continues.
 
 ``BURSTS_IN``, ``DROPPED`` and ``ABORTED`` count at the edge after the one
 that sampled the deciding word (k + 1). ``BURSTS_OUT`` counts each burst
@@ -614,7 +623,9 @@ Let r0 be the first edge of ``clk`` that samples ``rst_n`` low, and r1 the
 first that samples it high again. The core's registers reset at the edges
 r0 + 2 to r1 + 1. A word sampled at edge r1 + 1 or later is processed, so
 an ``eq_start`` is taken from edge r1 + 1 on; one sampled earlier is lost
-and its burst is ignored, without a count. ``bc_flush`` is high from edge
+and its burst is ignored, without a count. The reset also clears the start
+spacing, so an ``eq_start`` from edge r1 + 1 on opens however close it is
+to a burst that opened before the reset. ``bc_flush`` is high from edge
 r0 + 2 to edge r1 + 1 + ``FLUSH_CYCLES``.
 
 .. list-table::
