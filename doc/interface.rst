@@ -262,7 +262,10 @@ Registers
      - ``FIXED_FREQ``
      - RW
      - 0
-     - [19:0] frequency F in 2^-20 turn per symbol, two's complement
+     - [19:0] frequency F in 2^-20 turn per symbol, two's complement;
+       under ``BYPASS`` it must lie within 1,670 units below and 1,890
+       above the burst's true frequency on clean bursts (specification,
+       Cycle budget and capture range)
    * - 0x08
      - ``CLEAR``
      - W

@@ -445,16 +445,35 @@ Cycle budget and capture range
 The estimator must have F, theta, q0 and r0 ready no later than edge
 k_s + 240, where k_s samples the burst's ``eq_start``, so that they are in
 place before the burst's first word leaves the buffer at edge k_s + 257.
-They are loaded, together with ``LAST_FREQ`` and ``LAST_PHASE``, at edge
-k_s + 211, or at k_s + 60 with ``CTRL.BYPASS``.
 The first pass starts as soon as the second preamble word is captured and
 runs 127 cycles; each CORDIC takes 18 cycles, and the second pass 32
-cycles, which leaves margin for the registers between them.
+cycles, which leaves margin for the registers between them. The values are
+loaded, together with ``LAST_FREQ`` and ``LAST_PHASE``, at edge k_s + 211,
+or at k_s + 60 with ``CTRL.BYPASS``.
 
 The capture range is a frequency offset of +-Rs/4 (a quarter turn per
 symbol, +-2.25 GHz at 9 GBd). The lag-1 product of known-data-removed
 symbols is unambiguous up to half a turn per symbol, and the quarter-turn
 bound leaves room for noise on the 127 products.
+
+The frequency F that derotates a burst (the estimate, or ``FIXED_FREQ``
+under ``CTRL.BYPASS``) may differ from the burst's true frequency by only a
+small error dF = F - F_true. With that error, theta is the phase at the
+middle of the preamble (symbol 63.5), q stays at q0 through the preamble,
+and the first payload symbol steps against N/2, so it cannot step. Its
+window holds symbols 128 to 143, whose residual phase is -72 dF turns on
+average. The tiles reach residuals from -45 to +39.4 degrees, and beyond
+the midpoints to the next quadrant's test phases (-47.8 and +42.2 degrees
+for N = 16) they pick the neighbouring quadrant. The whole payload then
+leaves a quarter turn wrong. The error must therefore stay below
+47.8 / (360 x 72) turn per symbol (1,934 units of 2^-20 turn) when F is
+above the true frequency and below 42.2 / (360 x 72) (1,707 units) when it
+is below. On clean bursts under ``CTRL.BYPASS`` the bit-exact model decides
+every payload symbol right from dF = -1,670 to +1,890 units (0.0016 and
+0.0018 turn per symbol, 14.3 and 16.2 MHz at 9 GBd), and turns whole
+payloads from -1,680 and +1,900 units on (run frequency-tolerance). That
+is the tolerated error. Noise narrows it, by an amount that was not
+measured.
 
 Bursts
 ------

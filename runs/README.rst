@@ -517,5 +517,16 @@ and a stage without global routing has no overflow or DRC count.
      - 0
      - as make-signoff-6
      - release-1.5.rst
+   * - frequency-tolerance
+     - 32e7f7b
+     - model
+     - frequency error under BYPASS on clean bursts: no wrong decision from -1,670 to +1,890 units of 2^-20 turn per symbol, whole payloads a quarter turn off from -1,680 and +1,900 (bound -1,707 and +1,934)
+     - not a layout run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - frequency-tolerance.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
