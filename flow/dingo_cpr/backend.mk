@@ -75,12 +75,12 @@ hold-buffers: $(BUILD)/$(HOLD_STAGE).odb
 	cat $(LAYOUT_REPORTS)/$(HOLD_STAGE).hold_buffers.rpt
 
 # hold buffers by stage and path, with the terms of each path's hold check, on a routed build and its sign-off
-# results (HOLD_SOURCE holds dingo_cpr, phase_tile and signoff/dingo_cpr); then each repair stage is run again
-# up to its hold repair, to time the endpoints it padded as it saw them
+# results (HOLD_SOURCE holds the level's build, phase_tile and the level's sign-off folder under signoff/); then
+# each repair stage is run again up to its hold repair, to time the endpoints it padded as it saw them
 HOLD_SOURCE ?= build
-hold_top = $(HOLD_SOURCE)/dingo_cpr
+hold_top = $(HOLD_SOURCE)/$(LEVEL)
 hold_tile = $(HOLD_SOURCE)/phase_tile
-hold_signoff = $(HOLD_SOURCE)/signoff/dingo_cpr
+hold_signoff = $(HOLD_SOURCE)/signoff/$(SIGNOFF_NAME)
 HOLD_STAGE_DEFS = $(foreach stage,4_1_cts 4_2_cts_repair 5_1_grt $(if $(ROUTE_ECO_TCL),5_2_eco),$(hold_top)/$(stage).def)
 HOLD_INPUTS = $(HOLD_STAGE_DEFS) $(hold_top)/4_1_cts.odb $(hold_top)/4_2_cts_repair.odb $(hold_top)/6_final.def \
   $(hold_tile)/phase_tile.lef $(hold_tile)/phase_tile_slow.lib $(hold_tile)/phase_tile_fast.lib \

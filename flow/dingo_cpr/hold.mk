@@ -1,6 +1,6 @@
 # endpoint hold slack of the repair stages' estimates against sign-off's, at the slow and fast corners: a stage database
 # is timed on its placement or global-route estimates, the routed layout on the flow's own extraction and on the
-# sign-off extraction (HOLD_SOURCE holds dingo_cpr, phase_tile and signoff/dingo_cpr)
+# sign-off extraction (HOLD_SOURCE holds the level's build, phase_tile and the level's sign-off folder under signoff/)
 CORRELATION_STAGE ?= 5_1_grt
 CORRELATION_LIMIT = 40
 correlation_dir = $(BUILD)/correlation
@@ -60,3 +60,19 @@ clock-pairs:
 	  $(call layout,flow/dingo_cpr/clock_pairs.tcl,$(LOGS)/clock_pairs.log) > /dev/null \
 	  || { tail -n 20 $(LOGS)/clock_pairs.log; exit 1; }
 	cat $(LAYOUT_REPORTS)/clock_pairs.rpt
+
+# the axi_clk delay chain and the least hold path from the register file into the core, on the final layout
+CLOCK_ZOOM_START ?= u_reg_file.preamble_word\[71\]$$_DFFE_PP_
+CLOCK_ZOOM_END ?= u_parameter_latch.burst_pattern\[71\]$$_DFF_P_
+CLOCK_ZOOM_AREA ?= 135 50 205 107
+.PHONY: clock-zoom
+clock-zoom: $(BUILD)/6_final.def
+	@mkdir -p $(LOGS)
+	rm -f $(BUILD)/clock_zoom.png
+	LAYOUT_DEF=$< CLOCK_ZOOM_START='$(CLOCK_ZOOM_START)' CLOCK_ZOOM_END='$(CLOCK_ZOOM_END)' \
+	  CLOCK_ZOOM_AREA='$(CLOCK_ZOOM_AREA)' CLOCK_ZOOM_IMAGE=$(BUILD)/clock_zoom.png \
+	  timeout 900 openroad -gui -no_init -no_splash flow/dingo_cpr/clock_zoom.tcl > $(LOGS)/clock_zoom.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/clock_zoom.log; exit 1; }
+	@# the window's exit status is 0 even after an error, so the log and the picture decide
+	grep '^clock zoom: [0-9]* chain buffers' $(LOGS)/clock_zoom.log && test -s $(BUILD)/clock_zoom.png \
+	  || { grep '^clock zoom:' $(LOGS)/clock_zoom.log; exit 1; }
