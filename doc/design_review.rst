@@ -8,10 +8,11 @@ review, R15 to R17 from a second reading of the plan, R18 to R22 from the
 review of the plan for recovering the top's hold buffers (release 1.2), R23
 to R27 from the review of the plan for recovering the tile's (release 1.3),
 R28 to R32 from the review of the plan for the SLIPS ECO (release 1.4), R33
-from the review of the ECO's records, and R34 to R38 from the review of the
-plan for the top's second layout (release 1.5). The fixes are in the dingo-cpr
-specification, the interface document and, for R18 to R38, the flow, the
-ECO's scripts and the own checks.
+from the review of the ECO's records, R34 to R38 from the review of the
+plan for the top's second layout (release 1.5), and R39 from a reading of
+the integration notes against release 1.5's layout. The fixes are in the
+dingo-cpr specification, the interface document, the integration notes
+and, for R18 to R38, the flow, the ECO's scripts and the own checks.
 
 The last column names the test or run that covers a row and gives its
 state. A row is closed when that test exists, passes and covers the failing
@@ -594,6 +595,20 @@ checkout.
        libraries lack or ``DONT_USE_CELLS`` bars.
      - The spare-cell stage of rev2-1 to rev2-3 and of make-signoff-6
        places 32 groups with the AO22 and inverter in each. Closed.
+   * - R39
+     - The integration notes give release 1.3's clock figures for release
+       1.5's top, which built its tree again: they allow ``clk`` to lag
+       ``axi_clk`` by 15.2 ps, and a ``clk`` 5 ps late fails hold from
+       ``u_reg_file.preamble_word[71]`` into
+       ``u_parameter_latch.burst_pattern[71]`` by 2.1 ps at FF.
+     - medium
+     - The clock pairs of the second layout are measured on its sign-off
+       extraction and published, with its chain, tree, insertion delays
+       and budget slacks: ``clk`` may lag by at most 2.8 ps and lead by
+       at most 34.3 ps.
+     - rev2-clocks (``make LEVEL=dingo_cpr_rev2 clock-pairs``). Open in
+       part: the allowance is now stated, but the layout keeps 2.8 ps,
+       and a larger one needs a layout change that was not made.
 
-Thirty-five rows are closed, R18 and R25 are closed in part, and R37 is open
-until the metal-only ECO of release 1.6 runs.
+Thirty-five rows are closed, R18, R25 and R39 are closed in part, and R37
+is open until the metal-only ECO of release 1.6 runs.

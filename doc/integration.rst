@@ -40,9 +40,12 @@ Release 1.5 lays the top out again and is a drop-in for release 1.4:
   1.3's and 1.4's: every signal pin is fixed at its released place, and
   the abstract LEF is the same file as release 1.3's (``make
   same-abstract`` in make-signoff-6);
-- the budgets are unchanged: the same constraints, port delays and
+- the port budgets are unchanged: the same constraints, port delays and
   broadcast hold budget, which flat timing of both levels meets (setup
-  +5.1 ps at SS, hold +4.4 ps at FF);
+  +5.1 ps at SS, hold +4.4 ps at FF). The clock tree is built again, and
+  the offset that the chip may add between ``clk`` and ``axi_clk`` is
+  smaller: ``clk`` may lag ``axi_clk`` by at most 2.8 ps, against 15.2 ps
+  on release 1.3's top, and lead it by at most 34.3 ps (Clocks);
 - latency and throughput are unchanged (6 cycles from a tile's output
   register to ``dm_*``, 8 symbols a cycle);
 - the scan chains keep their ports and clocks, with the 64 spare flops on
@@ -626,22 +629,33 @@ at a rising edge of ``clk``. Paths between them are timed as synchronous,
 with no exception, and the constraints take the two pins to rise together
 with a 50% duty cycle. Any offset between the two pins that the chip adds
 comes off the slack of the paths between the register file and the core.
-Timed on the sign-off extraction at the fast corner, hold from the register
-file into the core has +15.2 ps of slack and hold from the core into the
-register file +22.0 ps, on top of the 8 ps hold uncertainty; setup at the
-slow corner has +176.9 and +274.0 ps (``make clock-pairs`` on
-make-signoff-4). A ``clk`` that reaches the block later than ``axi_clk``
-takes its lag from the first margin, and an earlier one from the second.
+
+The figures of this section and of Port budgets are those of release 1.5's
+top, the second layout of rev2-3, as make-signoff-6 built it and as run
+rev2-clocks rebuilt and measured it, unless another run is named. Timed on
+the sign-off extraction at the fast corner, hold from the register file
+into the core has +2.8 ps of slack (+2.9 ps by the sign-off command) and
+hold from the core into the register file +34.3 ps, on top of the 8 ps
+hold uncertainty; setup at the
+slow corner has +172.9 and +223.8 ps (``make LEVEL=dingo_cpr_rev2
+clock-pairs``). A ``clk`` that reaches the block later than ``axi_clk``
+takes its lag from the first hold margin, and an earlier one from the
+second, so ``clk`` may lag ``axi_clk`` by at most 2.8 ps and lead it by at
+most 34.3 ps. The least hold path from the register file into the core
+runs from ``u_reg_file.preamble_word[71]`` to
+``u_parameter_latch.burst_pattern[71]``. A ``clk`` that lags by 5 ps fails
+it, and a ``PREAMBLE`` write at the AXI edge that latches a burst's
+parameters could then latch a pattern that was never written.
 
 Inside the block the ``axi_clk`` tree is delayed at its root by a chain of
 ``BUFx2`` cells, added until the ``axi_clk`` registers, on the early
 arrivals of the fast corner, launch at least the hold margin (5.5 ps)
 later than the core registers that they feed, where hold is tightest. The
-chain has 13 buffers, which bring the ``axi_clk`` registers a mean 11.6 ps
-after those core registers at the fast corner, and 39.6 ps after the core
+chain has 11 buffers, which bring the ``axi_clk`` registers a mean 6.1 ps
+after those core registers at the fast corner, and 27.8 ps after the core
 registers that exchange data with them on the late arrivals of the slow
-corner, where setup has room (top-route-9, after the tree). The chip should therefore deliver the
-two pins balanced to each other.
+corner, where setup has room (after the tree). The chip should therefore
+deliver the two pins balanced to each other.
 
 The clock uncertainty is 27 ps for setup and 8 ps for hold, with 5% derates
 on cells and nets at every corner.
@@ -654,17 +668,17 @@ on cells and nets at every corner.
      - insertion delay, ``axi_clk`` to the registers
      - run
    * - slow (SS, 0.63 V, 100 C)
-     - 371.2 ps
-     - 412.5 ps
-     - top-route-9
+     - 345.6 ps
+     - 371.6 ps
+     - rev2-clocks
    * - typical
-     - 273.5 ps
-     - 299.5 ps
-     - top-route-9
+     - 255.5 ps
+     - 269.9 ps
+     - rev2-clocks
    * - fast
-     - 218.3 ps
-     - 233.3 ps
-     - top-route-9
+     - 204.9 ps
+     - 210.4 ps
+     - rev2-clocks
 
 The insertion delay is the mean arrival at the registers of the block,
 midway between early and late. The port budgets below count from that
@@ -673,14 +687,14 @@ registers that exchange data with the block, by that insertion delay, in the
 way the top reaches its tiles' clock pins. The delay is long for a block of
 this size because the tiles' registers set it. Their clock pins lie up to
 300 um from the root, and inside each tile the clock takes another 151.8 ps
-at the slow corner (make-signoff-4), so the tree holds the top's registers
-back to meet them. The ``clk`` tree has 1,026 buffers in 13 levels and the
-``axi_clk`` tree 44 buffers in 6 levels besides its delay chain, and the
-largest clock slew at a register is 37.8 ps over the three corners by the
-flow's report (top-route-9).
+at the slow corner (make-signoff-4, the same tile), so the tree holds the
+top's registers back to meet them. The ``clk`` tree has 968 buffers in 12
+levels and the ``axi_clk`` tree 37 buffers in 6 levels besides its delay
+chain, and the largest clock slew at a register is 39.5 ps over the three
+corners by the flow's report.
 
 The clock pins are ``clk`` at x = 325.968 um and ``axi_clk`` at x = 157.968
-um, both on the north edge on M7 (top-route-9).
+um, both on the north edge on M7, where release 1.3 placed them.
 
 Resets
 ------
@@ -777,31 +791,32 @@ clock edge reaches the registers of the block.
 
 The AXI ready outputs depend on registers alone, since these budgets leave
 no time for a path from a valid to a ready. The routed top meets the budgets
-with +11.9 ps of setup at the slow corner and +5.1 ps of hold at the fast
-corner, from the flow's own extraction (top-route-9). Sign-off times the same
-layout by the tile's timing views at +67.7 ps of setup at the slow corner
-and +4.7 ps of hold at the fast corner, and flat timing of both levels,
-with every tile's parasitics read by path, at +39.7 ps and +4.4 ps
-(make-signoff-4). The worst flat hold paths run from the AXI write data
-inputs into the register file.
+with +5.1 ps of setup at the slow corner and +6.9 ps of hold at the fast
+corner, from the flow's own extraction. Sign-off times the same layout by
+the tile's timing views at +10.0 ps of setup at the slow corner and
++2.9 ps of hold at the fast corner, the latter on the path from the
+register file into the core named under Clocks, and flat timing of both
+levels, with every tile's parasitics read by path, at +5.1 ps and +4.4 ps
+(make-signoff-6, and the same in rev2-clocks). The worst flat hold paths
+lie inside the tiles.
 
 The tiles' broadcast inputs carry a hold budget besides the setup split
 above: every ``bc_*`` and ``tile_index`` bit must reach the tile's pin at
 least 25 ps after the clock reaches the tile's reference register. Flat
 timing reports that delivery at every tile input and fails below it; the
-least is 46.4 ps at the fast corner (``g_tile[11].u_tile/bc_phase[3]``)
-and 82.9 ps at the slow one (make-signoff-4). A level that replaces the top
-must deliver the same.
+least is 38.2 ps at the fast corner and 66.1 ps at the slow one, both at
+``g_tile[9].u_tile/bc_q[40]``. A level that replaces the top must deliver
+the same.
 
 The top's hold repair times paths without the crosstalk terms, which
-sign-off does not count. It aims at 5.5 ps of hold after the clock tree
-and at global routing and pads no endpoint that already meets its margin,
-and an ECO stage on the routed layout mends what falls below 5 ps on the
+sign-off does not count. It aims at 5.5 ps of hold after the clock tree and
+7 ps at global routing and pads no endpoint that already meets its margin,
+and an ECO stage on the routed layout mends what falls below 7 ps on the
 flow's own extraction. The margins cover the most optimistic 1% of the
-estimates and the most optimistic routed endpoint against the sign-off
-extraction, measured on earlier layouts (runs/hold-buffers.rst). The top
-has 480 hold buffers and each tile 14, against 590 and 702 in release 1.2
-(top-route-9, tile-route-5).
+estimates against the sign-off extraction, measured on rev2-2
+(runs/rev2-2.rst). The top has 562 hold buffers and each tile 14, against
+480 in release 1.3's and 1.4's top and 702 in release 1.2's tile
+(tile-route-5 for the tile).
 
 Scan
 ----

@@ -885,28 +885,30 @@ leaves 14 hold buffers in the tile (702 until release 1.2).
 The top's tree is built the same way, from ``clk`` at the middle of the
 north edge. The tiles' clock pins are sinks whose timing views carry the
 tile's insertion delay, so the tree builder reaches them earlier by that
-delay and balances the tiles' registers against the top's. The ``clk`` tree
-has 1,026 buffers in 13 levels for 8,038 sinks, and a mean insertion delay
-of 371 ps (SS), 274 ps (TT) and 218 ps (FF) to the top's registers. The
-``axi_clk`` tree (44 buffers, 6 levels, 364 sinks) is delayed at its root by
-a chain of ``BUFx2`` cells, added one at a time until, on the early
-arrivals of the fast corner, the ``axi_clk`` registers launch at least the
-hold margin (5.5 ps) later than the core registers that they feed. Hold of
-those paths is tightest there, and setup at the slow corner has room. The
-chain has 13 buffers, which leave the ``axi_clk`` registers 11.6 ps after
-the core registers that they feed at the fast corner, and 39.6 ps after
-the core registers that exchange data with them on the late arrivals of
-the slow corner. The top's hold repair times paths without the crosstalk
-terms and aims at 5.5 ps after the tree and at global routing, and an ECO
-stage mends hold below 5 ps on the routed layout's extraction, which
-leaves 480 hold buffers. These figures are from layout run top-route-9.
+delay and balances the tiles' registers against the top's. The figures
+below are those of release 1.5's top, the second layout (rev2-3, measured
+in run rev2-clocks). The ``clk`` tree has 968 buffers in 12 levels for
+8,135 sinks, and a mean insertion delay of 346 ps (SS), 256 ps (TT) and
+205 ps (FF) to the top's registers. The ``axi_clk`` tree (37 buffers, 6
+levels, 373 sinks) is delayed at its root by a chain of ``BUFx2`` cells,
+added one at a time until, on the early arrivals of the fast corner, the
+``axi_clk`` registers launch at least the hold margin (5.5 ps) later than
+the core registers that they feed. Hold of those paths is tightest there,
+and setup at the slow corner has room. The chain has 11 buffers, which
+leave the ``axi_clk`` registers 6.1 ps after the core registers that they
+feed at the fast corner, and 27.8 ps after the core registers that
+exchange data with them on the late arrivals of the slow corner. The
+top's hold repair times paths without the crosstalk terms and aims at
+5.5 ps after the tree and 7 ps at global routing, and an ECO stage mends
+hold below 7 ps on the routed layout's extraction, which leaves 562 hold
+buffers.
 
 The design target is 40 ps between registers on the two sides of the tile
 boundary at every corner, against the limit of 100 ps across the
 hierarchy. The own skew check times both levels flat on extracted
 parasitics: over every ``core_clk`` sink of both levels the arrivals spread
-by 28.0 ps (SS), 23.7 ps (TT) and 22.2 ps (FF), and across the tile
-boundary by 24.0, 21.9 and 20.3 ps. The ``axi_clk`` registers spread by 3.5
-to 5.2 ps (make-signoff-4). The tree builder therefore stands in for the
+by 21.8 ps (SS), 20.0 ps (TT) and 21.0 ps (FF), and across the tile
+boundary by 14.2, 14.1 and 16.1 ps. The ``axi_clk`` registers spread by 2.9
+to 3.0 ps (rev2-clocks). The tree builder therefore stands in for the
 trunk with a tap for each tile column that the plan named, which was not
 built.

@@ -528,5 +528,16 @@ and a stage without global routing has no overflow or DRC count.
      - 
      - 
      - frequency-tolerance.rst
+   * - rev2-clocks
+     - a8d6342
+     - dingo_cpr_rev2
+     - release 1.5's top rebuilt (make-signoff-6's layout, equal slacks) and timed: clock pairs on the sign-off extraction, hold +2.8 ps from the register file into the core and +34.3 ps back, so ``clk`` may lag ``axi_clk`` by 2.8 ps and lead by 34.3; chain of 11 buffers; tree, insertion delays, skew and budget slacks for the integration notes
+     - +10.0 (sign-off), +5.1 (flow)
+     - 0
+     - +2.9 (sign-off), +6.9 (flow)
+     - as rev2-3
+     - not run
+     - 7,563.7
+     - rev2-clocks.rst
 
 The cell counts that set ``NUM_TILES`` are in cell-count.rst.
