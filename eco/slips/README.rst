@@ -90,4 +90,8 @@ flow's stages do (``make LEVEL=dingo_cpr_slips STAGE``).
 ``make LEVEL=dingo_cpr_slips patch-equivalence`` proves the patched
 netlist equal to the new synthesized one with registers paired, and
 ``make LEVEL=dingo_cpr_slips eco-zoom`` draws the areas that the ECO
-touched.
+touched. The offscreen window exits 0 even after an error, and the target
+judges its log by lines that begin with ``zoom:``, which its error
+messages begin with too, so a failed drawing can pass the target (found
+while writing ``clock-zoom``, which judges its log and picture; not
+fixed).
