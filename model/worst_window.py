@@ -14,12 +14,16 @@ the 16 points, and that payload exists. A right tile r beats w when
 S_w - S_r >= 4 (the metric drops two bits), or S_w - S_r >= 0 when r has
 the lower index (ties go to the lower index). The window is safe when every
 wrong tile is beaten in this way by some right tile; this is sufficient,
-not necessary, so a failing sample is a payload that may win, not one that
-does. A tile is right when it decides symbol 128 right for every point.
+not necessary, so an unsafe sample has a payload that may win, not one that
+surely does; that payload is then simulated. A tile is right when, with the
+seed's quadrant, it decides every symbol of the window right for every
+point.
 
 Windows: 16 symbols (128 to 143) for bursts of 18 words or more, 8 symbols
-(128 to 135) for a 17-word burst. Only the first symbol's window is
-examined; later symbols' steps are not.
+(128 to 135) for a 17-word burst. In a 17-word burst every payload symbol
+has that window, so the winner and the quadrant are those of symbol 128 and
+the burst is covered whole. In longer bursts only the first symbol's window
+is examined; later symbols' windows and steps are not.
 
 Errors examined: --low, --high and those of --errors. Exits 1 when a
 sampled channel's window is unsafe at an examined error from --low to
@@ -54,17 +58,16 @@ def tile_distances(received_i, received_q, seed, offsets, first):
 
 
 def right_tiles(rotated_i, rotated_q, quadrant):
-    # decisions of symbol 128 for every tile and point, with the seed's quadrant
-    chosen_i, chosen_q = rotated_i[:, 0, :], rotated_q[:, 0, :]
-
+    # tiles that, with the seed's quadrant, decide every symbol of the window
+    # right for every point
     def negate(v):
         return np.minimum(-v, 31)
 
-    out_i = [chosen_i, chosen_q, negate(chosen_i), negate(chosen_q)][quadrant]
-    out_q = [chosen_q, negate(chosen_i), negate(chosen_q), chosen_i][quadrant]
-    want_i = np.array([p[0] // 4 for p in POINTS])[None, :]
-    want_q = np.array([p[1] // 4 for p in POINTS])[None, :]
-    return np.all((dm.decision(out_i) == want_i) & (dm.decision(out_q) == want_q), axis=1)
+    out_i = [rotated_i, rotated_q, negate(rotated_i), negate(rotated_q)][quadrant]
+    out_q = [rotated_q, negate(rotated_i), negate(rotated_q), rotated_i][quadrant]
+    want_i = np.array([p[0] // 4 for p in POINTS])[None, None, :]
+    want_q = np.array([p[1] // 4 for p in POINTS])[None, None, :]
+    return np.all((dm.decision(out_i) == want_i) & (dm.decision(out_q) == want_q), axis=(1, 2))
 
 
 def unsafe_tiles(distance, right):
@@ -126,9 +129,9 @@ def sample(task):
         seed = dm.estimate(pre_i, pre_q, preamble, bypass=True, fixed_freq=freq + error)
         distance, rot_i, rot_q = tile_distances(received_i, received_q, seed, offsets,
                                                 dm.PREAMBLE_SYMBOLS)
-        right = right_tiles(rot_i, rot_q, seed.quadrant)
         outcome = []
         for length in WINDOWS:
+            right = right_tiles(rot_i[:, :length, :], rot_q[:, :length, :], seed.quadrant)
             found = unsafe_tiles(distance[:, :length, :], right)
             # a 17-word burst for the 8-symbol window, 20 words otherwise
             words = dm.MIN_WORDS if length < max(WINDOWS) else 20
