@@ -9,8 +9,9 @@ review of the plan for recovering the top's hold buffers (release 1.2), R23
 to R27 from the review of the plan for recovering the tile's (release 1.3),
 R28 to R32 from the review of the plan for the SLIPS ECO (release 1.4), R33
 from the review of the ECO's records, R34 to R38 from the review of the
-plan for the top's second layout (release 1.5), and R39 from a reading of
-the integration notes against release 1.5's layout. The fixes are in the
+plan for the top's second layout (release 1.5), R39 from a reading of
+the integration notes against release 1.5's layout, and R40 from the
+measurement of the frequency tolerance. The fixes are in the
 dingo-cpr specification, the interface document, the integration notes
 and, for R18 to R38, the flow, the ECO's scripts and the own checks.
 
@@ -609,6 +610,22 @@ checkout.
      - rev2-clocks (``make LEVEL=dingo_cpr_rev2 clock-pairs``). Open in
        part: the allowance is now stated, but the layout keeps 2.8 ps,
        and a larger one needs a layout change that was not made.
+   * - R40
+     - A clean 200-word burst with ``CTRL.ENABLE`` alone whose payload
+       repeats (-96, 32) leaves 742 of its 1,472 payload symbols wrong, in
+       the RTL and in the model: a rotation by 36.87 degrees takes four of
+       the constellation's points onto four others, so a window that holds
+       only points of one such set fits a test phase that far off, and ties
+       go to the lower index. 17-word bursts, whose eight payload symbols
+       share one window, meet such a window in random data too.
+     - medium
+     - The specification (Cycle budget and capture range) states the
+       tolerated frequency error for random payloads, for 17-word bursts
+       and for repeated points, and the interface's ``FIXED_FREQ`` row
+       gives it. The design is not changed.
+     - frequency-tolerance (``sweep_tolerance.py --payload constant``,
+       ``worst_window.py``) and a probe case of the bench, not committed.
+       Open: the block still decides such payloads wrong.
 
-Thirty-five rows are closed, R18, R25 and R39 are closed in part, and R37
-is open until the metal-only ECO of release 1.6 runs.
+Thirty-five rows are closed, R18, R25 and R39 are closed in part, R37 is
+open until the metal-only ECO of release 1.6 runs, and R40 is open.

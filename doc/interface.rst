@@ -263,8 +263,11 @@ Registers
      - RW
      - 0
      - [19:0] frequency F in 2^-20 turn per symbol, two's complement;
-       under ``BYPASS`` it must lie within 1,670 units below and 1,890
-       above the burst's true frequency on clean bursts (specification,
+       under ``BYPASS`` it must lie within 1,500 units below and 1,700
+       above the burst's true frequency on clean bursts of 18 words or
+       more with random payload data, and within 30 units on 17-word
+       bursts; a payload that repeats a point with one coordinate +-32 and
+       the other +-96 tolerates no error in long bursts (specification,
        Cycle budget and capture range)
    * - 0x08
      - ``CLEAR``

@@ -461,19 +461,61 @@ under ``CTRL.BYPASS``) may differ from the burst's true frequency by only a
 small error dF = F - F_true. With that error, theta is the phase at the
 middle of the preamble (symbol 63.5), q stays at q0 through the preamble,
 and the first payload symbol steps against N/2, so it cannot step. Its
-window holds symbols 128 to 143, whose residual phase is -72 dF turns on
-average. The tiles reach residuals from -45 to +39.4 degrees, and beyond
-the midpoints to the next quadrant's test phases (-47.8 and +42.2 degrees
-for N = 16) they pick the neighbouring quadrant. The whole payload then
-leaves a quarter turn wrong. The error must therefore stay below
-47.8 / (360 x 72) turn per symbol (1,934 units of 2^-20 turn) when F is
-above the true frequency and below 42.2 / (360 x 72) (1,707 units) when it
-is below. On clean bursts under ``CTRL.BYPASS`` the bit-exact model decides
-every payload symbol right from dF = -1,670 to +1,890 units (0.0016 and
-0.0018 turn per symbol, 14.3 and 16.2 MHz at 9 GBd), and turns whole
-payloads from -1,680 and +1,900 units on (run frequency-tolerance). That
-is the tolerated error. Noise narrows it, by an amount that was not
-measured.
+window holds symbols 128 to 143, whose residual phases run from -64.5 dF to
+-79.5 dF turns. The tiles reach residuals from -45 to +39.4 degrees, and
+beyond the midpoints to the next quadrant's test phases (-47.8 and +42.2
+degrees for N = 16) they pick the neighbouring quadrant. The whole payload
+then leaves a quarter turn wrong. Once the window's last symbols lie beyond
+a midpoint, the window's sum can move to the neighbouring quadrant's test
+phase, at an error that depends on the payload and on the rounding of
+theta, before the window's mean residual (-72 dF turns) gets there. Every
+symbol of the window stays inside the midpoints while the error stays below
+47.8 / (360 x 79.5) turn per symbol (1,751 units of 2^-20 turn) when F is
+above the true frequency and below 42.2 / (360 x 79.5) (1,545 units) when
+it is below.
+
+The tolerated error for clean bursts of 18 words or more whose payload
+points are independent and uniformly drawn, as scrambled data give, is dF =
+-1,500 to +1,700 units (0.00143 and 0.00162 turn per symbol, 12.9 and 14.6
+MHz at 9 GBd). It is that bound less 45 and 51 units, about 1.2 degrees at
+symbol 143, held back for the rounding of theta, of the derotation angle
+(to 1/1024 turn) and of the rotated symbols, which the bound leaves out. It
+was measured, not proved, on the bit-exact model under ``CTRL.BYPASS`` (run
+frequency-tolerance): no wrong decision in 1,000,000 bursts of 20 words at
+each end, in 100,000 at every 100 units between the ends, or in 2,000
+bursts of 2,700 words at each end. The first wrong decisions came at -1,630
+and +1,860 units (1 and 6 bursts in 100,000, at steps of 20 units). Noise
+narrows the range, by an amount that was not measured.
+
+The payload's points matter as well. A rotation by 36.87 degrees one way
+takes each of (32, 96), (-96, 32), (-32, -96) and (96, -32) onto another
+point of the constellation, and one the other way does the same for
+(96, 32), (-32, 96), (-96, -32) and (32, -96). A window whose symbols all
+lie in one of these two sets therefore fits a test phase 36.87 degrees off
+nearly as well as the right one, and ties go to the lower index; the
+decisions then leave wrong. So:
+
+- A 17-word burst has eight payload symbols, which share one window
+  (symbols 128 to 135), and random data put all eight in one set in about 3
+  bursts in 100,000. On the model, 1 to 3 bursts in 100,000 left wrong at
+  38 of 71 errors from -1,700 to +1,800 units at steps of 50, none at -50,
+  0 and +50, and 20 in 1,000,000 at -1,500; those that were looked at had
+  all eight points in one set. The worst payload of that window could not
+  make a wrong tile win from -30 to +30 units on 4,000 sampled clean
+  channels (at steps of 5 units), and payloads that did were found from -40
+  and +40 on. A 17-word burst therefore tolerates -30 to +30 units.
+- A payload that repeats one of those eight points tolerates no error but
+  zero in a 200-word burst: under ``CTRL.BYPASS`` every such burst left
+  wrong at every error from 5 to 100 units either way (steps of 5), and the
+  other eight points, repeated, came out right. In 20-word bursts such
+  payloads came out right from -30 to +30 units. With the estimator's own
+  frequency, whose error reached -57 to +58 units on 1,400,000 clean
+  bursts, 4,332 of 10,000 clean 200-word bursts that repeat a point drawn
+  from all 16 left with wrong decisions, and 8 of 10,000 of 20 words. The
+  RTL gives the same output words as the model on such a burst.
+- Random payloads with the estimator's frequency came out right: every
+  decision of 1,000,000 clean 17-word bursts, 400,000 of 20 words, 10,000
+  of 200 and 1,000 of 2,700.
 
 Bursts
 ------

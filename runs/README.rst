@@ -518,9 +518,9 @@ and a stage without global routing has no overflow or DRC count.
      - as make-signoff-6
      - release-1.5.rst
    * - frequency-tolerance
-     - 32e7f7b
+     - a53229d, ac91c63
      - model
-     - frequency error under BYPASS on clean bursts: no wrong decision from -1,670 to +1,890 units of 2^-20 turn per symbol, whole payloads a quarter turn off from -1,680 and +1,900 (bound -1,707 and +1,934)
+     - frequency error under BYPASS on clean bursts with random payloads, 20 words: no wrong decision in 1,000,000 bursts at -1,500 and at +1,700 units of 2^-20 turn per symbol, first wrong at -1,630 and +1,860 (bound -1,545 and +1,751); 17-word bursts: every payload right from -30 to +30 on 4,000 channels, random ones wrong at 1 to 3 in 100,000 at many errors; a repeated point with one coordinate +-32 and the other +-96 wrong at every error but 0 in 200-word bursts, and in 4,332 of 10,000 with the estimator
      - not a layout run
      - 
      - 

@@ -3,47 +3,157 @@ frequency-tolerance: frequency error that a burst tolerates
 
 A burst is derotated by the frequency F that the estimator gives, or by
 ``FIXED_FREQ`` under ``CTRL.BYPASS``. With an error dF = F - F_true the
-residual phase at the first payload symbol grows with dF, and beyond the
-reach of the test phases the tiles pick the neighbouring quadrant, which
-the unwrap cannot step out of at that symbol (specification, Cycle budget
-and capture range). This run measures where that starts, on the bit-exact
-model of the block (model/dingo_model.py, whose outputs the bench compares
-with the RTL word for word).
+residual phase in the first payload symbol's window grows with dF, and
+beyond the reach of the test phases the tiles pick the neighbouring
+quadrant, which the unwrap cannot step out of at that symbol
+(specification, Cycle budget and capture range). This run measures where
+that starts, and what the payload's points change, on the bit-exact model
+of the block (model/dingo_model.py, whose outputs the bench compares with
+the RTL word for word). Errors are in units of 2^-20 turn per symbol.
 
-``python3 model/sweep_tolerance.py`` with its defaults, at commit 32e7f7b:
-clean 16-QAM bursts of 200 words, ``CTRL.BYPASS`` with ``FIXED_FREQ`` set
-dF away from the true frequency, 20 bursts a point with random preamble,
-phase and true frequency (within a quarter turn per symbol), dF from -1,760
-to +2,000 units of 2^-20 turn per symbol in steps of 10. The same 20 bursts
-are used at every point. A burst is wrong when any payload symbol's
-decision differs from the sent one. Lines of the output::
+Scripts: ``model/sweep_tolerance.py`` at commit a53229d (clean bursts with
+random preamble, phase and true frequency within a quarter turn per symbol;
+``--payload random`` draws each payload point independently and uniformly,
+``--payload constant`` repeats one point drawn per burst; ``--estimator``
+uses the estimator's frequency instead of ``FIXED_FREQ``; the same bursts
+at every error of one call) and ``model/worst_window.py`` at commit
+ac91c63. A burst is wrong when any payload decision differs from the sent
+point. Every call ran on one thread, up to 14 side by side.
 
-   FIXED_FREQ minus the true frequency under BYPASS, clean bursts, 20 trials a point, 200-word bursts
-    error  turn/sym    MHz | bursts wrong most wrong most steps
-    -1690 -0.001612  -14.5 |            5       1472         10
-    -1680 -0.001602  -14.4 |            4       1472         10
-    -1670 -0.001593  -14.3 |            0          0         10
-    ...
-     1880  0.001793   16.1 |            0          0         11
-     1890  0.001802   16.2 |            0          0         11
-     1900  0.001812   16.3 |            1       1472         11
-     1910  0.001822   16.4 |            3       1472         13
+Random payloads under BYPASS, bursts of 20 words
+------------------------------------------------
 
-Every point from -1,670 to +1,890 has no wrong decision. From -1,680 and
-+1,900 on, some bursts leave with all 1,472 payload symbols wrong, the
-whole payload a quarter turn off, and from -1,760 and +1,990 every burst
-does. The bound from the mechanism, with the first payload symbol's window
-(symbols 128 to 143) at -72 dF turns and the quadrant edges at the
-midpoints -47.8 and +42.2 degrees of the test phases, is -1,707 and +1,934
-units, 27 and 44 units outside the measured edges.
+The ends, ``--low -1500 --high 1700 --step 3200 --trials 100000 --words 20``
+with ``--seed`` 11 to 20 (1,000,000 bursts at each end): no wrong burst in
+any of the ten calls; lines of seed 11::
 
-The same script with ``--low -1670 --high -1670 --trials 4 --words 2700``
-and with ``--low 1890 --high 1890 --trials 4 --words 2700`` gave no wrong
-decision on bursts of 2,700 words. With ``--low 60 --high 210 --step 50
---trials 4 --words 2700``, every decision was right while the unwrap took
-up to 11, 11, 13 and 17 quarter-turn steps a burst, which ``SLIPS`` counts
-(specification, Slip counter).
+    -1500 -0.001431  -12.9 |            0          0          5 -1500..-1500
+     1700  0.001621   14.6 |            0          0          3  1700..1700
 
-Not measured: bursts with noise, which narrow the range; the estimator's
-own frequency error without ``CTRL.BYPASS``; the RTL itself at these
-points, for which the model stands in.
+Between the ends, ``--step 100 --trials 100000 --words 20 --seed 3`` over
+-1,500 to +1,700 in four calls: no wrong burst at any of the 33 points.
+
+Where it starts, ``--step 20 --trials 100000 --words 20 --seed 4`` over
+-1,690 to -1,510 and +1,720 to +1,900 (bursts wrong of 100,000)::
+
+    -1690 21,295   -1670 2,222   -1650 71   -1630 1   -1610 to -1510 0
+     1720 to 1840 0   1860 6   1880 198   1900 2,887
+
+Long bursts, ``--low -1500 --high 1700 --step 3200 --trials 2000 --words
+2700 --seed 41``: no wrong burst at either end; the unwrap took up to 125
+and 140 quarter-turn steps a burst.
+
+The bound from the window's last symbol (143, at -79.5 dF turns) reaching
+the midpoints -47.8 and +42.2 degrees is +1,751 and -1,545 units. The
+stated tolerance, -1,500 to +1,700, keeps 45 and 51 units (about 1.2
+degrees at symbol 143) from it; the first wrong bursts above came 85 and
+109 units beyond it.
+
+17-word bursts
+--------------
+
+A 17-word burst has eight payload symbols, all with the window 128 to 135.
+``--low -1500 --high 1700 --step 3200 --trials 500000 --words 17`` with
+``--seed`` 31 and 32: 13 and 7 wrong bursts at -1,500 (each with all eight
+symbols wrong), none at +1,700. ``--low -1700 --high 1800 --step 50
+--trials 100000 --words 17 --seed 7`` in nine calls: 1 to 3 wrong bursts at
+38 of the 71 points, 101 in all; none at -1,700, -1,650, -1,450, -1,400,
+-1,200, -1,000, -950, -750, -700, -500, -450, -250, -200, -50, 0, 50, 200,
+250, 450, 500, 700, 750, 900, 950, 1,000, 1,150, 1,200, 1,250, 1,400,
+1,450, 1,500, 1,650 and 1,700. A script that replays seed 7's bursts and
+keeps each one's points (not committed) found the wrong bursts at -1,500,
+-1,300, -100, +100 and +1,800 to be the same three of the 100,000 (two of
+them at -1,500), each with all eight payload points in one of the two sets
+that a rotation of 36.87 degrees maps onto the constellation
+(specification, Cycle budget and capture range). Random data do that in
+2 x 4^-8 of the bursts, about 3 in 100,000.
+
+Worst payload of the first window
+---------------------------------
+
+``worst_window.py --low -30 --high 30 --errors=E --samples 2000 --jobs 6``
+with ``--seed 1``, and with ``--seed 2 --jobs 12``, E being -60 to +60 in
+steps of 5 and -1,700, -1,500, -1,000, -500, -200, -100, 100, 200, 500,
+1,000, 1,500, 1,700. Per sampled channel and error it forms the least
+window-sum difference over the 16 points of each symbol between every
+wrong tile and every right one, on the model's arithmetic, and simulates
+the payload that comes nearest. Both calls PASS (exit 0) from -30 to +30.
+Channels with an unsafe 16-symbol / 8-symbol window, seed 1 (seed 2 gives
+similar counts)::
+
+    error | unsafe 16 failing 16  unsafe 8 failing 8
+      -50 |       764        383       809       107
+      -45 |        35         25       112         9
+      -40 |         4          4         7         2
+      -35 |         2          0         1         0
+    -30 to 30 |     0          0         0         0
+       35 |         0          0         2         0
+       40 |         4          3        34        13
+       45 |       272        204       439       220
+    -1500 |      2000       2000      1996      1963
+     1700 |      2000       2000         0         0
+
+"failing" counts channels where the simulated payload left a decision
+wrong. In a 17-word burst the 8-symbol window is the whole payload's, so
+-30 to +30 units holds for every payload on these 4,000 channels at the
+listed errors. For longer bursts the 16-symbol window is unsafe at both
+stated ends on every channel: some payload makes them fail, so the stated
+tolerance holds for random payloads, not for every payload.
+``worst_window.py --low -40 --high 40 --samples 2000 --jobs 2`` prints FAIL
+and exits 1.
+
+Constant payloads and the estimator
+-----------------------------------
+
+``--payload constant --low -100 --high 100 --step 5 --trials 2000 --seed 5``:
+with ``--words 20`` no wrong burst from -30 to +30, 2 at -35, 8 at +35,
+and 1,008 from -55 and +65 on; with ``--words 200`` 1,008 wrong bursts at
+every point but 0, and none at 0. The 1,008 are exactly the bursts whose
+point has one coordinate +-32 and the other +-96 (counted from the seed's
+draws).
+
+``--estimator --trials 10000 --seed 6``: constant payloads 8 wrong bursts
+of 10,000 with ``--words 20``, 4,332 with ``--words 200`` (up to 1,102 of
+1,472 symbols wrong), and 476 of 1,000 with ``--words 2700 --trials
+1000``; random payloads none of 10,000 with ``--words 200`` and none of
+1,000 with ``--words 2700``. ``--estimator --payload random --trials
+100000``: ``--words 17`` with seeds 51 to 60 and ``--words 20`` with seeds
+61 to 64, no wrong burst; the estimator's error F - F_true ranged from -57
+to +58 units over these 1,400,000 clean bursts.
+
+At the RTL
+----------
+
+Three probe cases of the top's bench, written with the case generator's
+classes and run in the simulator on release 1.5's patched sources (not
+committed): a clean 200-word burst with ``CTRL.ENABLE`` only that repeats
+(-96, 32) at -0.008811 turn per symbol and 28.855 degrees (estimator error
++23 units), for which the model decides 742 of 1,472 payload symbols wrong;
+and twelve clean random-payload bursts of 20 to 62 words under
+``CTRL.BYPASS`` at -1,500 and twelve at +1,700 units, all decisions right
+on the model. The bench found no mismatch in any of the three (BENCH
+PASS), so the RTL's words equal the model's there, the wrong ones
+included. A copy of the first case with one output bit flipped gave BENCH
+FAIL.
+
+Earlier measurement
+-------------------
+
+At commit 32e7f7b the same sweep with 20 bursts a point (the same 20 at
+every error) found no wrong decision from -1,670 to +1,890 units, and that
+range was given as the tolerance. It does not hold: with ``--words 20``
+and seed 1, 19 of 1,000 bursts are wrong at -1,670 and 5 of 1,000 at
++1,890 (the earlier script and the one above give the same counts), and
+2,222 of 100,000 at -1,670 with seed 4. The bound then came from the
+window's mean residual (-72 dF turns: -1,707 and +1,934 units), which the
+window's last symbols pass first. The same commit's run with ``--low 60 --high 210
+--step 50 --trials 4 --words 2700`` found every decision right while the
+unwrap took up to 11, 11, 13 and 17 quarter-turn steps a burst, which
+``SLIPS`` counts (specification, Slip counter); that part stands.
+
+Not measured
+------------
+
+Bursts with noise, which narrow the range; errors between the points
+listed; the worst payload over windows after the first in bursts longer
+than 17 words; payloads other than random and constant ones.
