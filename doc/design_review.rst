@@ -617,15 +617,21 @@ checkout.
        the constellation's points onto four others, so a window that holds
        only points of one such set fits a test phase that far off, and ties
        go to the lower index. 17-word bursts, whose eight payload symbols
-       share one window, meet such a window in random data too.
+       share one window, meet such a window in random data too. Under
+       ``CTRL.BYPASS`` such windows leave wrong at zero frequency error as
+       well, most often near zero true frequency, where theta's rounding
+       error is largest.
      - medium
      - The specification (Cycle budget and capture range) states the
-       tolerated frequency error for random payloads, for 17-word bursts
-       and for repeated points, and the interface's ``FIXED_FREQ`` row
-       gives it. The design is not changed.
+       tolerated frequency error for random payloads in bursts of 18 words
+       or more, and that a window whose payload points all lie in one set
+       can leave decisions wrong at any error, zero included, with the
+       rates measured; the interface's ``FIXED_FREQ`` row says the same.
+       The design is not changed.
      - frequency-tolerance (``sweep_tolerance.py --payload constant``,
-       ``worst_window.py``) and a probe case of the bench, not committed.
-       Open: the block still decides such payloads wrong.
+       ``sweep_channels.py``, ``worst_window.py``) and probe cases of the
+       bench, not committed. Open: the block still decides such payloads
+       wrong.
 
 Thirty-five rows are closed, R18, R25 and R39 are closed in part, R37 is
 open until the metal-only ECO of release 1.6 runs, and R40 is open.

@@ -265,10 +265,11 @@ Registers
      - [19:0] frequency F in 2^-20 turn per symbol, two's complement;
        under ``BYPASS`` it must lie within 1,500 units below and 1,700
        above the burst's true frequency on clean bursts of 18 words or
-       more with random payload data, and within 30 units on 17-word
-       bursts; a payload that repeats a point with one coordinate +-32 and
-       the other +-96 tolerates no error in long bursts (specification,
-       Cycle budget and capture range)
+       more with random payload data; a window whose payload points all
+       lie in one of the two sets of the specification (Cycle budget and
+       capture range), as with a repeated point or in about 3 of 100,000
+       17-word bursts of random data, can leave decisions wrong at any
+       error, zero included
    * - 0x08
      - ``CLEAR``
      - W

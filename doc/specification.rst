@@ -481,9 +481,13 @@ MHz at 9 GBd). It is that bound less 45 and 51 units, about 1.2 degrees at
 symbol 143, held back for the rounding of theta, of the derotation angle
 (to 1/1024 turn) and of the rotated symbols, which the bound leaves out. It
 was measured, not proved, on the bit-exact model under ``CTRL.BYPASS`` (run
-frequency-tolerance): no wrong decision in 1,000,000 bursts of 20 words at
-each end, in 100,000 at every 100 units between the ends, or in 2,000
-bursts of 2,700 words at each end. The first wrong decisions came at -1,630
+frequency-tolerance): with the true frequency drawn over the quarter turn
+and the preamble at amplitude 96, no wrong decision in 1,000,000 bursts of
+20 words at each end, in 100,000 at every 100 units between the ends, or in
+2,000 bursts of 2,700 words at each end; with the true frequency a whole
+number of units within 4 of zero, none in 1,000,000 20-word bursts at each
+end with amplitudes 30 to 35, or in 100,000 200-word bursts at each end and
+at zero with amplitudes 40 to 90. The first wrong decisions came at -1,630
 and +1,860 units (1 and 6 bursts in 100,000, at steps of 20 units). Noise
 narrows the range, by an amount that was not measured.
 
@@ -492,30 +496,80 @@ takes each of (32, 96), (-96, 32), (-32, -96) and (96, -32) onto another
 point of the constellation, and one the other way does the same for
 (96, 32), (-32, 96), (-96, -32) and (32, -96). A window whose symbols all
 lie in one of these two sets therefore fits a test phase 36.87 degrees off
-nearly as well as the right one, and ties go to the lower index; the
-decisions then leave wrong. So:
+nearly as well as the right one. The rounding of theta and the
+derotation's steps of 1/1024 turn can make that test phase fit as well or
+better, and ties go to the lower index; the decisions then leave wrong.
+This can happen at any frequency error, zero included. Theta's rounding
+error is largest near zero true frequency, where the input rounding of the
+preamble repeats from symbol to symbol instead of averaging out: over
+200,000 clean preambles with ``FIXED_FREQ`` equal to the true frequency,
+theta lay from -0.40 to +0.80 degrees off the carrier phase at symbol 0 at
+amplitude 72 within 4 units of zero, against -0.30 to +0.39 degrees over
+the quarter turn (-0.71 to +1.11 and -0.31 to +0.81 at amplitude 40; the
+mean was +0.17 to +0.20 degrees in each case). The range above is stated
+for random payload data, and a window whose payload points all lie in one
+set can leave decisions wrong at any error:
 
+- A payload that repeats one of those eight points has every window in one
+  set.
 - A 17-word burst has eight payload symbols, which share one window
-  (symbols 128 to 135), and random data put all eight in one set in about 3
-  bursts in 100,000. On the model, 1 to 3 bursts in 100,000 left wrong at
-  38 of 71 errors from -1,700 to +1,800 units at steps of 50, none at -50,
-  0 and +50, and 20 in 1,000,000 at -1,500; those that were looked at had
-  all eight points in one set. The worst payload of that window could not
-  make a wrong tile win from -30 to +30 units on 4,000 sampled clean
-  channels (at steps of 5 units), and payloads that did were found from -40
-  and +40 on. A 17-word burst therefore tolerates -30 to +30 units.
-- A payload that repeats one of those eight points tolerates no error but
-  zero in a 200-word burst: under ``CTRL.BYPASS`` every such burst left
-  wrong at every error from 5 to 100 units either way (steps of 5), and the
-  other eight points, repeated, came out right. In 20-word bursts such
-  payloads came out right from -30 to +30 units. With the estimator's own
-  frequency, whose error reached -57 to +58 units on 1,400,000 clean
-  bursts, 4,332 of 10,000 clean 200-word bursts that repeat a point drawn
-  from all 16 left with wrong decisions, and 8 of 10,000 of 20 words. The
-  RTL gives the same output words as the model on such a burst.
-- Random payloads with the estimator's frequency came out right: every
-  decision of 1,000,000 clean 17-word bursts, 400,000 of 20 words, 10,000
-  of 200 and 1,000 of 2,700.
+  (symbols 128 to 135), and random data put all eight in one set in 2 x
+  4^-8 of the bursts, about 3 in 100,000. No error range keeps every such
+  burst right.
+- In a burst of 18 words or more the first payload symbol's window holds
+  16 points, which random data put in one set in 2 x 4^-16 of the bursts
+  (about 5 in 10^10), and later windows hold more.
+
+On the bit-exact model (run frequency-tolerance), clean bursts under
+``CTRL.BYPASS`` whose payload lies in one set left wrong at these rates; the
+true frequency is a whole number of units, drawn evenly within the span
+given, and the preamble amplitude is that of each QPSK component:
+
+.. list-table::
+   :header-rows: 1
+
+   * - payload, words
+     - true frequency, preamble amplitude
+     - errors (units) and bursts wrong
+   * - eight points of one set, 17
+     - within 4 units of zero, 72
+     - -30: 10,749 of 1,000,000; +30: 6,132; -20 to +20 (steps of 10):
+       none
+   * - eight points of one set, 17
+     - within 21 units of zero, 45 to 90
+     - -30: 1,699 of 400,000; -20: 48; +20: 53; +30: 1,384; -10, 0 and
+       +10: none
+   * - eight points of one set, 17
+     - over the quarter turn, 96
+     - -30: 31 of 1,000,000; +30: 63; 0: none
+   * - one point of a set, repeated, 17
+     - within 4 units of zero, 40 / 45 / 60 to 89
+     - 0: 256 of 400,000 / none of 400,000 / none of 1,000,000
+   * - one point of a set, repeated, 200
+     - within 4 units of zero, 40 / 45 / 60 to 89
+     - 0: 92 of 40,000 / 12 of 40,000 / none of 100,000
+   * - one point of a set, repeated, 200
+     - over the quarter turn, 96
+     - every burst at every error from 5 to 100 units either way (steps of
+       5), none at 0
+
+With random payload data, 16 of 1,000,000 17-word bursts left wrong at
+-1,500 units and none at +1,700 (true frequency over the quarter turn,
+amplitude 96), each with all eight payload points in one set, and none of
+1,000,000 at -30, 0 or +30 with the true frequency within 4 units of zero
+and amplitude 72. The other eight points, repeated in 200-word bursts over
+the quarter turn at amplitude 96, came out right at every error from 5 to
+100 units either way. On seven such bursts with wrong decisions, run in the
+simulator with the top's bench, the RTL gave the same output words as the
+model, the wrong ones included.
+
+The estimator's own frequency does not avoid this. Its error reached -57
+to +58 units on 1,400,000 clean bursts, and 4,332 of 10,000 clean 200-word
+bursts that repeat a point drawn from all 16 left with wrong decisions, and
+8 of 10,000 of 20 words (true frequency over the quarter turn, amplitude
+96). Random payloads with the estimator's frequency came out right on the
+same channels: every decision of 1,000,000 clean 17-word bursts, 400,000 of
+20 words, 10,000 of 200 and 1,000 of 2,700.
 
 Bursts
 ------

@@ -518,9 +518,9 @@ and a stage without global routing has no overflow or DRC count.
      - as make-signoff-6
      - release-1.5.rst
    * - frequency-tolerance
-     - a53229d, ac91c63
+     - a53229d, ac91c63, 3f39897
      - model
-     - frequency error under BYPASS on clean bursts with random payloads, 20 words: no wrong decision in 1,000,000 bursts at -1,500 and at +1,700 units of 2^-20 turn per symbol, first wrong at -1,630 and +1,860 (bound -1,545 and +1,751); 17-word bursts: every payload right from -30 to +30 on 4,000 channels, random ones wrong at 1 to 3 in 100,000 at many errors; a repeated point with one coordinate +-32 and the other +-96 wrong at every error but 0 in 200-word bursts, and in 4,332 of 10,000 with the estimator
+     - frequency error under BYPASS on clean bursts with random payloads, 20 words: no wrong decision in 1,000,000 bursts at -1,500 and at +1,700 units of 2^-20 turn per symbol, also near zero true frequency at preamble amplitudes 30 to 35, first wrong at -1,630 and +1,860 (bound -1,545 and +1,751); a window whose points all lie in one of the two sets that a rotation of 36.87 degrees maps onto the constellation leaves wrong at any error, zero included: 17-word one-set bursts 10,749 of 1,000,000 at -30 units and none from -20 to +20 with the true frequency within 4 units of zero and amplitude 72; repeated points at zero error 256 of 400,000 (17 words) and 92 of 40,000 (200 words) at amplitude 40, none at 60 to 89; repeated points wrong at every error but 0 in 200-word bursts over the quarter turn, and in 4,332 of 10,000 with the estimator; the worst-window result (-30 to +30 on 4,000 channels) holds on its sampled channels only
      - not a layout run
      - 
      - 

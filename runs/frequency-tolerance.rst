@@ -16,9 +16,17 @@ random preamble, phase and true frequency within a quarter turn per symbol;
 ``--payload random`` draws each payload point independently and uniformly,
 ``--payload constant`` repeats one point drawn per burst; ``--estimator``
 uses the estimator's frequency instead of ``FIXED_FREQ``; the same bursts
-at every error of one call) and ``model/worst_window.py`` at commit
-ac91c63. A burst is wrong when any payload decision differs from the sent
-point. Every call ran on one thread, up to 14 side by side.
+at every error of one call), ``model/worst_window.py`` at commit ac91c63
+and ``model/sweep_channels.py`` at commit 3f39897 (the same kind of clean
+bursts with the true frequency a whole number of units within
+``--freq-span`` of zero and the preamble amplitude drawn from
+``--amplitude``, and payloads that are random, drawn from one of the two
+sets or one point of a set repeated). Where a section does not say
+otherwise, the true frequency is drawn over the quarter turn and the
+preamble is sent at amplitude 96. A burst is wrong when any payload
+decision differs from the sent point. Calls of the first two scripts ran
+on one thread each, up to 14 side by side; the calls of
+``sweep_channels.py`` ran one after another with 12 processes each.
 
 Random payloads under BYPASS, bursts of 20 words
 ------------------------------------------------
@@ -68,6 +76,11 @@ that a rotation of 36.87 degrees maps onto the constellation
 (specification, Cycle budget and capture range). Random data do that in
 2 x 4^-8 of the bursts, about 3 in 100,000.
 
+``sweep_channels.py --payload random --words 17 --amplitude 96
+--errors=-1500,1700 --trials 1000000 --seed 110 --jobs 12``: 16 wrong
+bursts at -1,500, every one with all eight payload points in one set (the
+script counts them), none at +1,700.
+
 Worst payload of the first window
 ---------------------------------
 
@@ -96,7 +109,12 @@ similar counts)::
 "failing" counts channels where the simulated payload left a decision
 wrong. In a 17-word burst the 8-symbol window is the whole payload's, so
 -30 to +30 units holds for every payload on these 4,000 channels at the
-listed errors. For longer bursts the 16-symbol window is unsafe at both
+listed errors. It does not hold on other channels: the script draws the
+true frequency evenly over the quarter turn, where only 9 of its 524,288
+values lie within 4 units of zero, and sends the preamble at amplitude 96,
+so its samples hardly meet the channels of the next section, on which
+such windows leave wrong at -30 and +30 units and, at amplitude 40, at
+zero. For longer bursts the 16-symbol window is unsafe at both
 stated ends on every channel: some payload makes them fail, so the stated
 tolerance holds for random payloads, not for every payload.
 ``worst_window.py --low -40 --high 40 --samples 2000 --jobs 2`` prints FAIL
@@ -105,7 +123,8 @@ and exits 1.
 Constant payloads and the estimator
 -----------------------------------
 
-``--payload constant --low -100 --high 100 --step 5 --trials 2000 --seed 5``:
+``--payload constant --low -100 --high 100 --step 5 --trials 2000 --seed 5``
+(true frequency over the quarter turn, amplitude 96):
 with ``--words 20`` no wrong burst from -30 to +30, 2 at -35, 8 at +35,
 and 1,008 from -55 and +65 on; with ``--words 200`` 1,008 wrong bursts at
 every point but 0, and none at 0. The 1,008 are exactly the bursts whose
@@ -121,6 +140,60 @@ of 10,000 with ``--words 20``, 4,332 with ``--words 200`` (up to 1,102 of
 61 to 64, no wrong burst; the estimator's error F - F_true ranged from -57
 to +58 units over these 1,400,000 clean bursts.
 
+Near zero true frequency and other preamble amplitudes
+------------------------------------------------------
+
+``sweep_channels.py`` at commit 3f39897, each call with ``--jobs 12``, the
+true frequency a whole number of units drawn evenly within ``--freq-span``
+of zero, the preamble amplitude drawn evenly from ``--amplitude``. In the
+tables, "set" payloads draw every point from one of the two sets (the set
+drawn per burst), "point" payloads repeat one of the eight points of the
+sets; in every call the script's count of wrong bursts whose first
+payload window lies in one set equalled its count of wrong bursts. Bursts
+wrong at each error (FIXED_FREQ minus the true frequency, in units; the
+same bursts at every error of a call)::
+
+    payload words span amplitude trials    seed | -30    -20  -10   0  +10  +20   +30
+    set     17    4    72        1,000,000 101  | 10,749  0    0    0   0    0   6,132
+    set     17    21   45:90       400,000 102  |  1,699 48    0    0   0   53   1,384
+    set     17    -    96        1,000,000 103  |     31  .    .    0   .    .      63
+    point   17    4    40          400,000 104  |      .  .    .  256   .    .      .
+    point   17    4    45          400,000 105  |      .  .    .    0   .    .      .
+    point   17    4    60:89     1,000,000 106  |      .  .    .    0   .    .      .
+    point  200    4    40           40,000 107  |      .  .    .   92   .    .      .
+    point  200    4    45           40,000 108  |      .  .    .   12   .    .      .
+    point  200    4    60:89       100,000 109  |      .  .    .    0   .    .      .
+    random  17    4    72        1,000,000 111  |      0  .    .    0   .    .      0
+
+"-" is the quarter turn (no ``--freq-span``) and "." an error that the
+call did not run. The most wrong symbols in one burst were 8 of 8 in
+every 17-word call with wrong bursts, and 1,472 of 1,472 at amplitude 40
+and 138 at 45 in the 200-word calls.
+
+Random payloads at the stated ends near zero frequency::
+
+    words span amplitude trials    seed | -1,500   0   +1,700
+    20    4    30:35     1,000,000 112  |      0   .        0
+    200   4    40:90       100,000 113  |      0   0        0
+
+Theta's error against the carrier phase at symbol 0, with FIXED_FREQ equal
+to the true frequency (``--theta --trials 200000``, degrees)::
+
+    span amplitude seed | least   most   mean
+    -    72        114  | -0.298 +0.392 +0.174
+    4    72        115  | -0.396 +0.796 +0.197
+    -    40        114  | -0.309 +0.814 +0.174
+    4    40        115  | -0.710 +1.112 +0.197
+
+Near zero frequency the input rounding of each preamble symbol repeats
+from symbol to symbol, so it does not average out over the 128 symbols,
+and the spread of theta's error widens by about 1.6 to 1.7 times. With that spread and the derotation's steps of
+1/1024 turn, a window of one set fits the test phase 36.87 degrees away as
+well as the right one, or better, at errors of 20 and 30 units and, at
+amplitude 40 and 45, at zero; the lower index then wins the ties. At
+amplitude 60 and more no repeated-point burst left wrong at zero error in
+these counts, which is a measurement on these draws, not a bound.
+
 At the RTL
 ----------
 
@@ -135,6 +208,69 @@ on the model. The bench found no mismatch in any of the three (BENCH
 PASS), so the RTL's words equal the model's there, the wrong ones
 included. A copy of the first case with one output bit flipped gave BENCH
 FAIL.
+
+Six more probe cases (not committed), each one clean burst under
+``CTRL.BYPASS`` (``CTRL`` = 3) whose payload repeats one point, with the
+preamble at amplitude A and the carrier phase given at symbol 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - words
+     - true frequency (units)
+     - phase (turn)
+     - A
+     - point
+     - FIXED_FREQ (error)
+     - wrong decisions
+   * - 17
+     - 0
+     - 0.712570
+     - 72
+     - (32, 96)
+     - -30 (-30)
+     - 8 of 8
+   * - 17
+     - 0
+     - 0.306538
+     - 72
+     - (-96, 32)
+     - +30 (+30)
+     - 8 of 8
+   * - 20
+     - 0
+     - 0.712570
+     - 72
+     - (32, 96)
+     - -30 (-30)
+     - 32 of 32
+   * - 17
+     - -1
+     - 0.419413
+     - 40
+     - (32, 96)
+     - -1 (0)
+     - 8 of 8
+   * - 200
+     - -1
+     - 0.419413
+     - 40
+     - (32, 96)
+     - -1 (0)
+     - 70 of 1,472
+   * - 200
+     - -1
+     - 0.248424
+     - 45
+     - (32, 96)
+     - -1 (0)
+     - 336 of 1,472
+
+The wrong counts are the model's (``dm.preamble_symbols``,
+``dm.channel``, ``dm.estimate`` with ``bypass=True``, ``dm.recover``), the
+same for three preamble patterns. All six gave BENCH PASS, so the RTL's
+output words equal the model's there; a copy of the fifth with one bit of
+its expected output at one cycle flipped gave BENCH FAIL.
 
 Earlier measurement
 -------------------
@@ -156,4 +292,8 @@ Not measured
 
 Bursts with noise, which narrow the range; errors between the points
 listed; the worst payload over windows after the first in bursts longer
-than 17 words; payloads other than random and constant ones.
+than 17 words; the worst payload on channels near zero frequency or at
+amplitudes other than 96 (``worst_window.py`` draws neither); payloads
+other than random, one-set and constant ones; repeated-point bursts near
+zero frequency at errors other than zero; the estimator near zero
+frequency.
